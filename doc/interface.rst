@@ -3,7 +3,8 @@ Eastonite-HSR interface
 
 This note gives what is seen at the ports and registers of ``hsr_top`` and of the hardened partition ``hsr_part``.
 A testbench can be written from it alone. Every port is registered at the unit's edge, so a transfer is decided by the
-values sampled at a rising edge of its clock. The design behind these ports is described in the Eastonite-HSR
+values sampled at a rising edge of its clock. The shade-request outputs are the one exception in form: ``shdN_ready``
+goes straight into a flop, so ``shdN_valid`` and ``shdN_data`` leave a three-entry buffer through a select of flops. The design behind these ports is described in the Eastonite-HSR
 specification.
 
 Top-level ports

@@ -177,7 +177,8 @@ Kill-mask latency
 ~~~~~~~~~~~~~~~~~
 
 A kill mask's depth and tag are visible to the next test of its block within eight cycles of the return port. Every
-register on the way sits in the column that holds the partition.
+register on the way sits in the column that holds the partition. The issue register ahead of the register files takes
+the cycle that the plan kept spare, so the read addresses leave flops at the macro pins.
 
 =====  ==========================================================================
 cycle  register
@@ -185,10 +186,11 @@ cycle  register
 1      ``hsr_kill_rx`` receive register, within 350 ps of the port
 2      station register of each column, after a spine-long repeated wire
 3      partition input register
-4      commit issue, straight from the input register when the token is the head
-5      depth and pending owner read
-6      re-test and masked write
-7      visible to the next test through the bypass
+4      commit chosen in the issue arbiter when the token is the queue head
+5      issue register, which drives the register files' read ports
+6      depth and pending owner read, re-test
+7      masked write
+8      visible to the next test through the bypass
 =====  ==========================================================================
 
 Memories

@@ -19,6 +19,7 @@ module hsr_depth_test (
   input  logic [5:0]   issue_slot,
   input  logic         issue_hold,
   input  logic         issue_written,
+  input  logic         issue_test,
 
   // READ STAGE
   input  logic [191:0] depth_read_data,
@@ -87,7 +88,7 @@ module hsr_depth_test (
 
   hsr_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (issue_opaque || issue_punch || issue_commit),
+    .enable    (issue_test),
     .test_mode (test_mode),
     .gated_clk (read_clk)
   );

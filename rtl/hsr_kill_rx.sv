@@ -22,9 +22,18 @@ module hsr_kill_rx (
     reset_n <= reset_delay_n;
   end
 
+  // PORT REGISTERS
+  // Both ports go straight into flops, and the credit check works on them a cycle later.
+  logic [1:0] arrived;
+
+  always_ff @(posedge clk) begin
+    arrived <= kill_valid;
+    mask_data <= kill_data;
+  end
+
   // CREDITS
-  // Owed counts credits not yet sent and held counts credits that the shader has not spent, so
-  // owed + held + kill_credit stays at four.
+  // Owed counts credits not yet sent. Held counts credits that the shader held in the cycle of the
+  // registered mask, so it takes in the credit pulse of the cycle before.
   logic [1:0] take;
   logic [1:0] error;
 
@@ -32,33 +41,20 @@ module hsr_kill_rx (
     logic [2:0] owed;
     logic [2:0] held;
     logic       credit;
-    logic       credit_held;
-    logic [2:0] owed_idle;
-    logic [2:0] owed_taken;
-    logic [2:0] held_idle;
-    logic [2:0] held_taken;
+    logic       credit_late;
 
-    // The port leaves 350 ps to the first flop, so the credit check is one gate from the pin and
-    // the pin only selects between counts that were formed from flops.
-    assign credit_held = |held;
-    assign take[port] = kill_valid[port] & credit_held & reset_delay_n;
-    assign error[port] = kill_valid[port] & ~credit_held;
-
-    assign owed_idle = owed - 3'(|owed);
-    assign owed_taken = owed_idle + 3'd1;
-    assign held_idle = held + 3'(credit);
-    assign held_taken = held_idle - 3'd1;
+    assign take[port] = arrived[port] & (|held) & reset_n;
+    assign error[port] = arrived[port] & ~(|held);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         owed <= 3'd4;
         held <= 3'd0;
-      end else if (take[port]) begin
-        owed <= owed_taken;
-        held <= held_taken;
+        credit_late <= 1'b0;
       end else begin
-        owed <= owed_idle;
-        held <= held_idle;
+        owed <= owed - 3'(|owed) + 3'(take[port]);
+        held <= held + 3'(credit_late) - 3'(take[port]);
+        credit_late <= credit;
       end
     end
 
@@ -74,20 +70,13 @@ module hsr_kill_rx (
     assign kill_credit[port] = credit;
   end
 
-  // PORT REGISTERS
-  // The data is captured every cycle without an enable, to keep the pin one flop from the port.
-  logic [1:0] error_seen;
+  // The receive register is the port flop above, so the taken mask goes to the stations as it is.
+  assign mask_valid = take;
+
   logic [1:0] error_late;
 
   always_ff @(posedge clk) begin
-    mask_data <= kill_data;
-    error_seen <= error;
-    error_late <= error_seen;
-    if (!reset_n) begin
-      mask_valid <= '0;
-    end else begin
-      mask_valid <= take;
-    end
+    error_late <= error;
   end
 
   // KILL_ERRORS

@@ -81,59 +81,63 @@ module hsr_part (
   logic [5:0]   issue_slot;
   logic         issue_hold;
   logic         issue_written;
-  logic [6:0]   head_index;
-  logic         head_written;
+  logic         issue_test;
+  logic         issue_depth_read;
+  logic         issue_tag_read;
+  logic         block_written;
 
   hsr_part_input u_input (
-    .clk            (clk),
-    .reset          (reset),
-    .test_mode      (test_mode),
-    .part_id        (part_id),
-    .blk_valid      (blk_valid),
-    .blk_data       (blk_data),
-    .blk_credit     (blk_credit),
-    .kill_valid     (kill_valid),
-    .kill_data      (kill_data),
-    .kill_take      (kill_take),
-    .kill_mask      (kill_mask),
-    .kill_slot      (kill_slot),
-    .kill_block     (kill_block),
-    .part_number    (part_number),
-    .tile_address   (tile_address),
-    .commit_ready   (commit_ready),
-    .commit_block   (commit_block),
-    .commit_lanes   (commit_lanes),
-    .commit_release (commit_release),
-    .commit_depths  (commit_depths),
-    .commit_tag     (commit_tag),
-    .commit_slot    (commit_slot),
-    .commit_hold    (commit_hold),
-    .resolve_valid  (resolve_valid),
-    .resolve_first  (resolve_first),
-    .resolve_second (resolve_second),
-    .resolve_done   (resolve_done),
-    .resolve_block  (resolve_block),
-    .resolver_idle  (resolver_idle),
-    .queue_space    (queue_space && request_space),
-    .request_space  (request_space),
-    .head_index     (head_index),
-    .head_written   (head_written),
-    .resolve_take   (resolve_take),
-    .tile_end_take  (tile_end_take),
-    .issue_opaque   (issue_opaque),
-    .issue_punch    (issue_punch),
-    .issue_commit   (issue_commit),
-    .issue_first    (issue_first),
-    .issue_second   (issue_second),
-    .issue_done     (issue_done),
-    .issue_block    (issue_block),
-    .issue_lanes    (issue_lanes),
-    .issue_release  (issue_release),
-    .issue_depths   (issue_depths),
-    .issue_tag      (issue_tag),
-    .issue_slot     (issue_slot),
-    .issue_hold     (issue_hold),
-    .issue_written  (issue_written)
+    .clk              (clk),
+    .reset            (reset),
+    .test_mode        (test_mode),
+    .part_id          (part_id),
+    .blk_valid        (blk_valid),
+    .blk_data         (blk_data),
+    .blk_credit       (blk_credit),
+    .kill_valid       (kill_valid),
+    .kill_data        (kill_data),
+    .kill_take        (kill_take),
+    .kill_mask        (kill_mask),
+    .kill_slot        (kill_slot),
+    .kill_block       (kill_block),
+    .part_number      (part_number),
+    .tile_address     (tile_address),
+    .commit_ready     (commit_ready),
+    .commit_block     (commit_block),
+    .commit_lanes     (commit_lanes),
+    .commit_release   (commit_release),
+    .commit_depths    (commit_depths),
+    .commit_tag       (commit_tag),
+    .commit_slot      (commit_slot),
+    .commit_hold      (commit_hold),
+    .resolve_valid    (resolve_valid),
+    .resolve_first    (resolve_first),
+    .resolve_second   (resolve_second),
+    .resolve_done     (resolve_done),
+    .resolve_block    (resolve_block),
+    .resolver_idle    (resolver_idle),
+    .queue_space      (queue_space && request_space),
+    .request_space    (request_space),
+    .block_written    (block_written),
+    .resolve_take     (resolve_take),
+    .tile_end_take    (tile_end_take),
+    .issue_opaque     (issue_opaque),
+    .issue_punch      (issue_punch),
+    .issue_commit     (issue_commit),
+    .issue_first      (issue_first),
+    .issue_second     (issue_second),
+    .issue_done       (issue_done),
+    .issue_block      (issue_block),
+    .issue_lanes      (issue_lanes),
+    .issue_release    (issue_release),
+    .issue_depths     (issue_depths),
+    .issue_tag        (issue_tag),
+    .issue_slot       (issue_slot),
+    .issue_hold       (issue_hold),
+    .issue_written    (issue_written),
+    .issue_test       (issue_test),
+    .issue_depth_read (issue_depth_read),
+    .issue_tag_read   (issue_tag_read)
   );
 
   // DEPTH TEST
@@ -184,6 +188,7 @@ module hsr_part (
     .issue_slot        (issue_slot),
     .issue_hold        (issue_hold),
     .issue_written     (issue_written),
+    .issue_test        (issue_test),
     .depth_read_data   (depth_read_data),
     .read_opaque       (read_opaque),
     .read_punch        (read_punch),
@@ -266,8 +271,8 @@ module hsr_part (
     .reset             (reset),
     .test_mode         (test_mode),
     .clear             (tile_done),
-    .head_index        (head_index),
-    .head_written      (head_written),
+    .issue_block       (issue_block),
+    .block_written     (block_written),
     .read_block        (read_block),
     .forward_one       (forward_one),
     .write_opaque      (write_opaque),
@@ -307,6 +312,7 @@ module hsr_part (
     .kill_slot           (kill_slot),
     .kill_block          (kill_block),
     .token_error         (token_error),
+    .issue_punch         (issue_punch),
     .read_punch          (read_punch),
     .write_punch         (write_punch),
     .write_block         (write_block),
@@ -337,8 +343,7 @@ module hsr_part (
     .reset             (reset),
     .test_mode         (test_mode),
     .tile_end_take     (tile_end_take),
-    .blocks_in_flight  (read_opaque || read_punch || write_opaque || write_punch),
-    .commits_in_flight (read_commit || write_commit),
+    .blocks_in_flight  (issue_opaque || issue_punch || read_opaque || read_punch || write_opaque || write_punch),
     .queue_empty       (queue_empty),
     .written_blocks    (written_blocks),
     .pending_blocks    (pending_blocks),
@@ -355,9 +360,11 @@ module hsr_part (
   );
 
   // SHADE REQUESTS
+  logic       issue_requests;
   logic       read_requests;
   logic       write_requests;
 
+  assign issue_requests = issue_punch || issue_first || issue_second || issue_done;
   assign read_requests = read_punch || read_first || read_second || read_done;
   assign write_requests = write_punch || write_first || write_second || write_done;
 
@@ -378,7 +385,7 @@ module hsr_part (
     .write_pending      (write_pending),
     .write_tags         (write_tags),
     .tail_slot          (tail_slot),
-    .requests_in_flight (2'(read_requests) + 2'(write_requests)),
+    .requests_in_flight (2'(issue_requests) + 2'(read_requests) + 2'(write_requests)),
     .request_space      (request_space),
     .req_valid          (req_valid),
     .req_data           (req_data),
@@ -420,10 +427,6 @@ module hsr_part (
   logic [2:0][63:0] depth_slice_read;
   logic [2:0][63:0] depth_slice_write;
   logic [2:0][63:0] depth_slice_mask;
-  logic             depth_read_enable;
-
-  assign depth_read_enable = issue_opaque || issue_punch || issue_commit || issue_first || issue_second;
-
   for (genvar lane = 0; lane < 8; lane++) begin : gen_depth_lane
     for (genvar slice = 0; slice < 3; slice++) begin : gen_slice
       assign depth_read_data[24*lane + 8*slice +: 8] = depth_slice_read[slice][8*lane +: 8];
@@ -434,7 +437,7 @@ module hsr_part (
 
   hsr_sram_128x64 u_depth0 (
     .clk           (clk),
-    .read_enable   (depth_read_enable),
+    .read_enable   (issue_depth_read),
     .read_address  (issue_block),
     .read_data     (depth_slice_read[0]),
     .write_enable  (depth_write_lanes != 8'd0),
@@ -445,7 +448,7 @@ module hsr_part (
 
   hsr_sram_128x64 u_depth1 (
     .clk           (clk),
-    .read_enable   (depth_read_enable),
+    .read_enable   (issue_depth_read),
     .read_address  (issue_block),
     .read_data     (depth_slice_read[1]),
     .write_enable  (depth_write_lanes != 8'd0),
@@ -456,7 +459,7 @@ module hsr_part (
 
   hsr_sram_128x64 u_depth2 (
     .clk           (clk),
-    .read_enable   (depth_read_enable),
+    .read_enable   (issue_depth_read),
     .read_address  (issue_block),
     .read_data     (depth_slice_read[2]),
     .write_enable  (depth_write_lanes != 8'd0),
@@ -469,7 +472,7 @@ module hsr_part (
   // Lanes 0 to 3 sit in the first macro and lanes 4 to 7 in the second.
   hsr_sram_128x64 u_committed0 (
     .clk           (clk),
-    .read_enable   (issue_first || issue_second),
+    .read_enable   (issue_tag_read),
     .read_address  (issue_block),
     .read_data     (tag_read_data[63:0]),
     .write_enable  (tag_write_lanes[3:0] != 4'd0),
@@ -480,7 +483,7 @@ module hsr_part (
 
   hsr_sram_128x64 u_committed1 (
     .clk           (clk),
-    .read_enable   (issue_first || issue_second),
+    .read_enable   (issue_tag_read),
     .read_address  (issue_block),
     .read_data     (tag_read_data[127:64]),
     .write_enable  (tag_write_lanes[7:4] != 4'd0),

@@ -37,8 +37,7 @@ module hsr_part_input (
   input  logic         resolver_idle,
   input  logic         queue_space,
   input  logic         request_space,
-  output logic [6:0]   head_index,
-  input  logic         head_written,
+  input  logic         block_written,
   output logic         resolve_take,
   output logic         tile_end_take,
 
@@ -56,7 +55,10 @@ module hsr_part_input (
   output logic [15:0]  issue_tag,
   output logic [5:0]   issue_slot,
   output logic         issue_hold,
-  output logic         issue_written
+  output logic         issue_written,
+  output logic         issue_test,
+  output logic         issue_depth_read,
+  output logic         issue_tag_read
 );
 
   localparam logic [1:0] CLASS_OPAQUE   = 2'd0;
@@ -150,49 +152,106 @@ module hsr_part_input (
   assign head_block = head_present && head_class != CLASS_TILE_END;
   assign head_opaque = head_class == CLASS_OPAQUE;
 
-  // ISSUE SLOT
+  // SELECT
   // A ready commit always takes the slot. A punch-through block also needs a queue entry and request space.
-  logic take_block;
+  logic         take_block;
+  logic         select_opaque;
+  logic         select_punch;
+  logic         select_first;
+  logic         select_second;
+  logic         select_done;
+  logic         select_test;
+  logic [6:0]   select_block;
+  logic [7:0]   select_lanes;
+  logic [191:0] select_depths;
+  logic [15:0]  select_tag;
 
   assign resolve_take = !commit_ready && resolve_valid && request_space;
   assign take_block = !commit_ready && !resolve_valid && head_block && (head_opaque || queue_space);
   assign tile_end_take = head_present && head_class == CLASS_TILE_END && resolver_idle;
   assign pop = take_block || tile_end_take;
 
-  assign issue_commit = commit_ready;
-  assign issue_first = resolve_take && resolve_first;
-  assign issue_second = resolve_take && resolve_second;
-  assign issue_done = resolve_take && resolve_done;
-  assign issue_opaque = take_block && head_opaque;
-  assign issue_punch = take_block && !head_opaque;
+  assign select_first = resolve_take && resolve_first;
+  assign select_second = resolve_take && resolve_second;
+  assign select_done = resolve_take && resolve_done;
+  assign select_opaque = take_block && head_opaque;
+  assign select_punch = take_block && !head_opaque;
+  assign select_test = take_block || commit_ready;
 
   always_comb begin
     if (commit_ready) begin
-      issue_block = commit_block;
+      select_block = commit_block;
     end else if (resolve_valid) begin
-      issue_block = resolve_block;
+      select_block = resolve_block;
     end else begin
-      issue_block = head_index;
+      select_block = head[6:0];
     end
   end
 
   always_comb begin
     if (commit_ready) begin
-      issue_lanes = commit_lanes;
-      issue_depths = commit_depths;
-      issue_tag = commit_tag;
+      select_lanes = commit_lanes;
+      select_depths = commit_depths;
+      select_tag = commit_tag;
     end else begin
-      issue_lanes = take_block ? head[14:7] : 8'd0;
-      issue_depths = head[206:15];
-      issue_tag = head[222:207];
+      select_lanes = take_block ? head[14:7] : 8'd0;
+      select_depths = head[206:15];
+      select_tag = head[222:207];
     end
   end
 
-  // A commit or resolver read always finds its block written, so only the FIFO head is looked up.
-  assign head_index = head[6:0];
-  assign issue_written = commit_ready || resolve_valid || head_written;
-  assign issue_release = commit_ready ? commit_release : 8'd0;
-  assign issue_slot = commit_slot;
-  assign issue_hold = commit_hold;
+  // ISSUE REGISTERS
+  // The macro read pins and the read clock gate leave these flops, so the arbitration
+  // above stays a cycle ahead of the macros.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_opaque <= 1'b0;
+      issue_punch <= 1'b0;
+      issue_commit <= 1'b0;
+      issue_first <= 1'b0;
+      issue_second <= 1'b0;
+      issue_done <= 1'b0;
+      issue_test <= 1'b0;
+      issue_depth_read <= 1'b0;
+      issue_tag_read <= 1'b0;
+      issue_lanes <= 8'd0;
+      issue_release <= 8'd0;
+    end else begin
+      issue_opaque <= select_opaque;
+      issue_punch <= select_punch;
+      issue_commit <= commit_ready;
+      issue_first <= select_first;
+      issue_second <= select_second;
+      issue_done <= select_done;
+      issue_test <= select_test;
+      issue_depth_read <= select_test || select_first || select_second;
+      issue_tag_read <= select_first || select_second;
+      issue_lanes <= select_lanes;
+      issue_release <= commit_ready ? commit_release : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_block <= select_block;
+    issue_tag <= select_tag;
+    issue_slot <= commit_slot;
+    issue_hold <= commit_hold;
+  end
+
+  logic depths_clk;
+
+  hsr_clock_gate u_depths_gate (
+    .clk       (clk),
+    .enable    (select_test),
+    .test_mode (test_mode),
+    .gated_clk (depths_clk)
+  );
+
+  always_ff @(posedge depths_clk) begin
+    issue_depths <= select_depths;
+  end
+
+  // A commit or resolver read always finds its block written, so only a new block takes the lookup.
+  assign issue_written = !(issue_opaque || issue_punch) || block_written;
 
 endmodule

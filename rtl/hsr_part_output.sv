@@ -1,4 +1,4 @@
-// Shade request assembly and the four-entry output buffer toward the station.
+// Shade request assembly and the five-entry output buffer toward the station.
 module hsr_part_output (
   input  logic         clk,
   input  logic         reset,
@@ -74,8 +74,10 @@ module hsr_part_output (
   assign word[159:64] = write_tags[127:32];
 
   // OUTPUT BUFFER
-  // Entry 0 drives the port. Space is granted at issue for every request still in the pipeline.
-  logic [159:0] entry [4];
+  // Entry 0 drives the port. Space is granted at selection for every request still in the pipeline.
+  localparam int DEPTH = 5;
+
+  logic [159:0] entry [DEPTH];
   logic [2:0]   count;
   logic [2:0]   count_next;
   logic [2:0]   position;
@@ -84,16 +86,16 @@ module hsr_part_output (
   assign pop = req_valid && req_ready;
   assign position = count - 3'(pop);
   assign count_next = count + 3'(push) - 3'(pop);
-  assign request_space = 4'(count) + 4'(requests_in_flight) < 4'd4;
+  assign request_space = 4'(count) + 4'(requests_in_flight) < 4'(DEPTH);
 
-  for (genvar index = 0; index < 4; index++) begin : gen_entry
+  for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
     logic entry_clk;
     logic load_new;
     logic load_shift;
 
     assign load_new = push && position == 3'(index);
 
-    if (index < 3) begin : gen_shift
+    if (index < DEPTH - 1) begin : gen_shift
       assign load_shift = pop && count > 3'(index + 1);
     end else begin : gen_last
       assign load_shift = 1'b0;
@@ -109,7 +111,7 @@ module hsr_part_output (
     logic [159:0] stored;
     logic [159:0] next;
 
-    if (index < 3) begin : gen_shift_data
+    if (index < DEPTH - 1) begin : gen_shift_data
       assign next = load_new ? word : entry[index + 1];
     end else begin : gen_last_data
       assign next = word;

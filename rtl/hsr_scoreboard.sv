@@ -5,9 +5,9 @@ module hsr_scoreboard (
   input  logic         test_mode,
   input  logic         clear,
 
-  // FIFO HEAD LOOKUP
-  input  logic [6:0]   head_index,
-  output logic         head_written,
+  // ISSUE LOOKUP
+  input  logic [6:0]   issue_block,
+  output logic         block_written,
 
   // READ STAGE
   input  logic [6:0]   read_block,
@@ -34,7 +34,7 @@ module hsr_scoreboard (
   // The lookup misses the two operations ahead, but their first write covers the whole row and is bypassed.
   logic [7:0] pending_mask [128];
 
-  assign head_written = written_blocks[head_index];
+  assign block_written = written_blocks[issue_block];
 
   // NEW STATE OF THE BLOCK IN THE WRITE STAGE
   logic       update;

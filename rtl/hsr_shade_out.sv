@@ -22,64 +22,80 @@ module hsr_shade_out (
   end
 
   // OUTPUT BUFFERS
+  // shdN_ready goes straight into a flop, so a transfer is known a cycle after it. The entry that
+  // left stays in the buffer for that cycle, and the port shows the entry behind it meanwhile.
+  localparam int DEPTH = 3;
+
   for (genvar row = 0; row < 2; row++) begin : gen_row
-    logic         main_valid;
-    logic         skid_valid;
-    logic [159:0] main_q;
-    logic [159:0] skid_q;
-    logic         ready;
-    logic         take;
-    logic         drain;
-    logic         main_load;
-    logic         skid_load;
-    logic         skid_next;
-    logic         main_clk;
-    logic         skid_clk;
+    logic [DEPTH-1:0] write_select;  // one-hot, entry that takes the next push
+    logic [DEPTH-1:0] read_select;   // one-hot, oldest entry
+    logic [DEPTH-1:0] show_select;
+    logic [159:0]     shown_data [DEPTH];
+    logic [1:0]       count;
+    logic [1:0]       count_next;
+    logic             ready_seen;    // shdN_ready of the last cycle
+    logic             shown;         // shdN_valid of the last cycle
+    logic             sent;
+    logic             push;
+    logic             ready;
+    logic             valid;
 
-    assign take = chain_valid[row] & ready;
-    assign drain = main_valid & shd_ready[row];
-    assign main_load = (drain | ~main_valid) & (skid_valid | take);
-    assign skid_load = take & main_valid & ~drain;
-    assign skid_next = skid_load | (skid_valid & ~drain);
-
-    hsr_clock_gate u_main_gate (
-      .clk       (clk),
-      .enable    (main_load),
-      .test_mode (test_mode),
-      .gated_clk (main_clk)
-    );
-
-    hsr_clock_gate u_skid_gate (
-      .clk       (clk),
-      .enable    (skid_load),
-      .test_mode (test_mode),
-      .gated_clk (skid_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
-      main_q <= skid_valid ? skid_q : chain_data[row];
+    always_ff @(posedge clk) begin
+      ready_seen <= shd_ready[row];
     end
 
-    always_ff @(posedge skid_clk) begin
-      skid_q <= chain_data[row];
+    assign sent = shown & ready_seen;
+    assign push = chain_valid[row] & ready;
+    assign count_next = count + 2'(push) - 2'(sent);
+    assign valid = count > 2'(sent);
+    assign show_select = sent ? {read_select[DEPTH-2:0], read_select[DEPTH-1]} : read_select;
+
+    for (genvar index = 0; index < DEPTH; index++) begin : gen_entry
+      logic         entry_clk;
+      logic [159:0] stored;
+
+      hsr_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push && write_select[index]),
+        .test_mode (test_mode),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= chain_data[row];
+      end
+
+      if (index == 0) begin : gen_first
+        assign shown_data[index] = stored & {160{show_select[index]}};
+      end else begin : gen_rest
+        assign shown_data[index] = shown_data[index - 1] | (stored & {160{show_select[index]}});
+      end
     end
 
     // The buffers empty a cycle before the chain behind them enters reset.
     always_ff @(posedge clk) begin
       if (!reset_n || !reset_delay_n) begin
-        main_valid <= 1'b0;
-        skid_valid <= 1'b0;
+        count <= 2'd0;
+        shown <= 1'b0;
         ready <= 1'b0;
+        write_select <= DEPTH'(1);
+        read_select <= DEPTH'(1);
       end else begin
-        main_valid <= main_load | (main_valid & ~drain);
-        skid_valid <= skid_next;
-        ready <= ~skid_next;
+        count <= count_next;
+        shown <= valid;
+        ready <= count_next != 2'(DEPTH);
+        if (push) begin
+          write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+        end
+        if (sent) begin
+          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        end
       end
     end
 
     assign chain_ready[row] = ready;
-    assign shd_valid[row] = main_valid;
-    assign shd_data[row] = main_q;
+    assign shd_valid[row] = valid;
+    assign shd_data[row] = shown_data[DEPTH - 1];
   end
 
 endmodule

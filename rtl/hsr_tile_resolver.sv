@@ -6,7 +6,6 @@ module hsr_tile_resolver (
 
   input  logic         tile_end_take,
   input  logic         blocks_in_flight,
-  input  logic         commits_in_flight,
   input  logic         queue_empty,
   input  logic [127:0] written_blocks,
   input  logic [127:0] pending_blocks,
@@ -75,7 +74,9 @@ module hsr_tile_resolver (
 
   assign refill = (phase == FIRST || phase == SECOND) && (!next_valid || resolve_take) && scan != 128'd0;
   assign load_first = phase == SETTLE && !blocks_in_flight;
-  assign load_second = phase == DRAIN && queue_empty && !commits_in_flight;
+  // A commit still in the pipeline can only clear pending lanes, so the second scan may start without
+  // waiting for it. A block whose lanes it clears is read once more and sends nothing.
+  assign load_second = phase == DRAIN && queue_empty;
 
   hsr_clock_gate u_scan_gate (
     .clk       (clk),
