@@ -12,7 +12,7 @@ LEVELS := hsr_part hsr_top
 
 include flow/checks.mk
 
-.PHONY: ci ci-flow function model-test vectors vectors-check model flow-ci early own-checks \
+.PHONY: ci ci-flow function kill-latency model-test vectors vectors-check model flow-ci early own-checks \
         signoff views clean help
 
 help:
@@ -24,7 +24,7 @@ help:
 # CI
 # The function checks of both levels run beside the partition flow.
 ci:
-	$(MAKE) -j3 --output-sync=target ci-function-hsr_part ci-function-hsr_top ci-flow
+	$(MAKE) -j4 --output-sync=target ci-function-hsr_part ci-function-hsr_top ci-flow kill-latency
 	@echo "CI PASS"
 
 ci-flow:
@@ -36,6 +36,11 @@ ci-function-%:
 # FUNCTION
 # Lock, bench, coverage and mutants on both levels; the partition is tested where it stands.
 function: ci-function-hsr_part ci-function-hsr_top
+
+# The kill-mask latency check watches the partition's issue and write stages, which the sign-off bench may not
+# reach, so it binds into its own build of the bench.
+kill-latency:
+	$(PYTHON) tb/kill_latency.py --out $(OUT)/kill_latency | tail -15
 
 # MODEL
 model-test:

@@ -65,8 +65,9 @@ has not run yet is marked so.
        and in RVT it reached the pin 413 to 452 ps after the mean clock, against 400 ps.
      - Masks pass through each column's station register, so both ends share the column's branch. The commit
        issues from the partition input register when the token is the head, which keeps eight cycles.
-     - ``test=order`` (a block five cycles behind a mask sees its commit), pipeline model. Flat timing of the kill
-       path at each position is not run yet.
+     - The eight-cycle bench check ``tb/hsr_kill_latency.sv``, which ``tb/kill_latency.py`` binds into every bench
+       run (worst uncontended latency 8 cycles), and the pipeline model. Flat timing of the kill path at each
+       position is not run yet.
    * - DR8
      - serious
      - The four queue macros stood in one 112 um column of a 115 um partition, which left 3 um for the band where

@@ -708,7 +708,12 @@ interface leaves open: one reserves an extra output-buffer entry, one delays a c
 counter snapshot after a ring reset. A read of the counters right after a ring reset, against the stated age of 8
 ring cycles, would catch the last two and is not written yet.
 
-The eight-cycle kill-mask latency (DR7) is also checked in the pipeline model. The flow covers findings DR6 to DR10.
+The eight-cycle kill-mask latency (DR7) cannot be seen at the ports, because a block takes longer from its port to its
+test than a mask takes to become visible. ``tb/hsr_kill_latency.sv`` therefore watches the partition's issue and write
+stages, and ``make kill-latency`` binds it into its own build of every bench run (the sign-off bench may not reach
+inside the design). It judges each mask whose commit meets no older commit and fails above eight cycles. On the RTL of
+the freeze every such mask takes exactly eight, and one extra register after the partition's kill input makes every
+run fail at nine. The pipeline model checks the same order of stages. The flow covers findings DR6 to DR10.
 The partition's floorplan check passes on the placed partition (part-place-04). The per-position clock report, flat
 timing (including the kill path at each position), the IR-drop analysis of both levels with the script that adds them
 per rail, and the hold-buffer share have not been run yet, because neither level has a clock tree or routing.

@@ -165,4 +165,11 @@ check-bad-scripts:
 	@$(call expect_failure,flat_missing_spef,$(bad_flat) FLAT_TOP_SPEF=$(CHECK_BAD)/none.spef sta -no_splash -exit scripts/flat_timing.tcl,missing .*none.spef)
 	@$(call expect_failure,flat_corner,$(bad_flat) FLAT_CORNER=typical sta -no_splash -exit scripts/flat_timing.tcl,not slow or fast)
 	@$(call expect_failure,flat_no_top,$(bad_flat) FLAT_TOP_SPEF=none sta -no_splash -exit scripts/flat_timing.tcl,hsr_top)
+	@# kill-mask latency: one more register stage after the partition's kill input register
+	mkdir -p $(CHECK_BAD)/rtl_slow
+	cp -r rtl/* $(CHECK_BAD)/rtl_slow/
+	perl -0pi -e 's/(\n  assign kill_take = )kill_arrived && kill_word\[/\n  logic kill_late;\n  logic [23:0] kill_word_late;\n\n  always_ff @(posedge clk) begin\n    kill_late <= kill_arrived && !reset;\n    kill_word_late <= kill_word;\n  end\n$$1kill_late \&\& kill_word_late[/; s/kill_word\[(7:0|20:15|14:8)\]/kill_word_late[$$1]/g' \
+	  $(CHECK_BAD)/rtl_slow/hsr_part_input.sv
+	! cmp -s rtl/hsr_part_input.sv $(CHECK_BAD)/rtl_slow/hsr_part_input.sv
+	@$(call expect_failure,kill_latency_extra_stage,$(CHECK_PYTHON) tb/kill_latency.py --rtl $(CHECK_BAD)/rtl_slow --runs test=order --out $(CHECK_BAD)/kill_slow,KILL LATENCY FAIL)
 	@echo "every own script failed on its bad inputs"
