@@ -649,8 +649,8 @@ Verification
 The Python reference model (``model/``) and the self-checking testbench ``tb/hsr_tb.sv`` follow this document and the
 interface note. The testbench drives ``hsr_top``, tests each partition where it stands, and reads its vectors from
 ``tests/cases``, which ``model/gen_vectors.py`` writes. Every run checks every request against the model, the credits
-on both kill ports and the counters at the end. It has nine runs, which take 24 s of simulation together in
-Verilator.
+on both kill ports and the counters at the end. It has nine runs, which take 22 to 24 s of simulation together in
+Verilator (``signoff run signoff/hsr_top.toml --only bench``, and the same on ``hsr_part``).
 
 ======================  ===========================================================================  ==================
 run                     stimulus                                                                     covers
@@ -677,9 +677,12 @@ run                     stimulus                                                
                         1 to 400 cycles, one block in four punch-through, depths that share          output skid buffer
                         prefixes of every length
 ``test=core_reset``     non-default settings, ``rst_n`` alone in mid-traffic with the shortest       DR4, DR5, DR11,
-                        legal pulse (16 cycles) and a longer one starting the cycle after a mask     DR13
-                        was taken, settings written during the reset, inputs driven during it,
-                        masks without credit after it, every credit spent at once after each reset
+                        legal pulse (16 cycles) and a longer one starting the cycle after a mask     DR13,
+                        was taken, settings written during the reset, inputs driven during it, a     ``KILL_ERRORS``
+                        mask for a waiting slot of partition 0 in the last cycle before ``kill0``
+                        closes, a mask without credit in the first cycle after each reset and in
+                        every cycle between credits spent at once, four reads of ``KILL_ERRORS``
+                        per check while ``ring_clk`` (10.07 ns) slips against ``clk``
 ``test=ring_reset``     non-default settings, ``ring_rst_n`` alone in mid-traffic with a packet in   DR5, R3
                         flight, ring access in the first ring cycle after it, ring resets during
                         the reload after ``rst_n`` at ten offsets from 16 cycles before to 11 after
@@ -689,24 +692,41 @@ run                     stimulus                                                
                         ``QUEUE_LIMIT`` lowered below the entries held
 ======================  ===========================================================================  ==================
 
-Sign-off's coverage and mutant checks give these results over all nine runs, on each level. The partition is tested
-where it stands, so its mutants are drawn from its own modules and caught by the same runs.
+Sign-off's coverage and mutant checks give these results over all nine runs, on each level
+(``signoff run signoff/hsr_top.toml --only coverage`` and ``--only mutants``, and the same on ``hsr_part``). The
+partition is tested where it stands, so its mutants are drawn from its own modules and caught by the same runs.
 
 ============================================  ==========  ==========  ==========
 check                                         hsr_top     hsr_part    required
 ============================================  ==========  ==========  ==========
 line coverage                                 99.7%       100%        90%
 branch coverage                               99.6%       100%        90%
-mutants caught, drawn over all modules        30 of 30    28 of 30    26 of 30
-mutants caught, drawn in control logic        18 of 20    17 of 20    14 of 20
+mutants caught, drawn over all modules        29 of 30    28 of 30    26 of 30
+mutants caught, drawn in control logic        18 of 20    18 of 20    14 of 20
 ============================================  ==========  ==========  ==========
 
-The lines left uncovered on the top are the saturation of ``KILL_ERRORS``, which needs 65,536 protocol errors. Of the
-surviving mutants, one inverts the ring reset's hold on the setting toggle (``hsr_ring_node``), which only removes a
-margin for synchronizer skew that a zero-delay simulation does not model. The others change only timing that the
-interface leaves open: one reserves an extra output-buffer entry, one delays a commit by one cycle, and two slow the
-counter snapshot after a ring reset. A read of the counters right after a ring reset, against the stated age of 8
-ring cycles, would catch the last two and is not written yet.
+The lines left uncovered on the top are the saturation of ``KILL_ERRORS``, which needs 65,536 protocol errors. No
+surviving mutant changes what the interface defines:
+
+* A lost core reset of the depth-read enable (``hsr_part_input``) adds at most one depth read in the first cycle of
+  the reset. No operation uses its data, because every operation after the reset reads its row again.
+* Bit 0 of the partition number stuck at 1 in partition 3 changes nothing, because the top ties that bit to 1.
+* The drain of a station's request merge with its main valid stuck high changes nothing, because the skid entry is
+  never full while the main entry is empty and every use of the drain is gated by one of the two. The mutant check
+  proves this in some runs and not in others, since its proofs are limited in time.
+* An inverted write clock on one pending-tag macro moves its writes half a cycle earlier. Only a read of the same row
+  in the same cycle could see that, and the bypass replaces every such read. Static timing judges this fault.
+* A punch-through issue flag that is set instead of cleared by the core reset sends one punch-through with no lane
+  down the pipeline as the reset ends. It writes far depth into one unwritten row and marks it written, which tests
+  like an unwritten row, and no request or queue entry follows. The resolver then reads that row once more in the
+  partition's next tile, which delays the tile's later requests by a cycle.
+* A snapshot request that the ring reset does not clear, or that is inverted, changes only when the counter snapshots
+  are taken. The first snapshot after a ring reset is published on the same ring cycle, and every read stays within
+  the stated age of 8 ring cycles.
+
+We made each of these by hand in a copy of the RTL and compared the ports (shade requests, credits, rasterizer
+transfers and ring flits) with those of the unchanged RTL in all nine runs. They matched cycle for cycle, apart from
+the delayed requests above in ``test=reuse``, and every run passed.
 
 The eight-cycle kill-mask latency (DR7) cannot be seen at the ports, because a block takes longer from its port to its
 test than a mask takes to become visible. ``tb/hsr_kill_latency.sv`` therefore watches the partition's issue and write

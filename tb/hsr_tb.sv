@@ -228,6 +228,7 @@ module hsr_tb;
   int          checked_blocks = 0;           // blocks held to one final request
   int          stall_left [2];
   int          blocks_while_disabled [2];
+  logic [7:0]  held_for_reset = 8'h00;     // partitions whose masks wait for the next reset edge
 
   // RESET STATE
   bit          in_reset = 1'b1;
@@ -585,6 +586,7 @@ module hsr_tb;
       if (reset_probes)
         for (int port = 0; port < 2; port++)
           pick_edge_mask(port);
+      held_for_reset = 8'h00;
       drop_everything();
     end else if (rst_n && in_reset) begin
       in_reset = 1'b0;
@@ -697,10 +699,17 @@ module hsr_tb;
         kill_valid[port] <= 1'b1;
         kill_data[port] <= {3'(port ^ 1), 5'(next_random()), 16'(next_random())};
         credits[port]--;
+      end else if (reset_probes && spend_at_once > 0 && cycle - reset_rose < longint'(spend_at_once)) begin
+        // A mask in every cycle without a credit between the spent ones. Over a run they carry into the
+        // upper bits of KILL_ERRORS, and some fall in the same cycle on both ports.
+        kill_valid[port] <= 1'b1;
+        kill_data[port] <= {3'(port ^ 1), 5'(next_random()), 16'(next_random())};
+        kill_errors_sent++;
       end else if (credits[port] > 0 && kill_pending[port] > 0) begin
         pick = -1;
         for (int slot = 0; slot < KILL_SLOTS; slot++)
-          if (kill_due_valid[port][slot] && kill_due_cycle[port][slot] <= cycle) begin
+          if (kill_due_valid[port][slot] && kill_due_cycle[port][slot] <= cycle
+              && !held_for_reset[kill_due_data[port][slot][23:21]]) begin
             pick = slot;
             break;
           end
@@ -1160,8 +1169,9 @@ module hsr_tb;
     check_counters(0, tiles_done, tiles_done);
   endtask
 
-  // Masks sent without a credit so far; the counter's snapshot trails by up to 8 ring cycles.
-  // Waits until each port holds a credit and a mask, not yet due, for the lowest enabled partition of its row.
+  // Masks of the lowest enabled partition of each row are held back, so that the mask sent at the reset edge
+  // names a waiting slot of that partition. Waits until kill0 holds a credit and such a mask. The upper row
+  // may have no tile on its lowest partition yet, and then its edge mask names another partition.
   task automatic wait_edge_masks();
     int  waited = 0;
     bit  found [2];
@@ -1171,6 +1181,8 @@ module hsr_tb;
       for (int partition = partitions - 1; partition >= 0; partition--)
         if (partition % 2 == port && core_enable[partition])
           lowest[port] = partition;
+      if (lowest[port] >= 0)
+        held_for_reset[lowest[port]] = 1'b1;
     end
     do begin
       clk_align();
@@ -1179,16 +1191,23 @@ module hsr_tb;
         found[port] = lowest[port] < 0;
         if (credits[port] > 0)
           for (int slot = 0; slot < KILL_SLOTS; slot++)
-            if (kill_due_valid[port][slot] && int'(kill_due_data[port][slot][23:21]) == lowest[port]
-                && kill_due_cycle[port][slot] > cycle + 4)
+            if (kill_due_valid[port][slot] && int'(kill_due_data[port][slot][23:21]) == lowest[port])
               found[port] = 1'b1;
       end
-    end while (!(found[0] && found[1]) && waited < 3000);
+    end while (!found[0] && waited < 3000);
+    if (!found[0])
+      fail($sformatf("kill0: no mask for partition %0d to send at the reset edge", lowest[0]));
+    // keep the credit for the edge
+    for (int partition = 0; partition < partitions; partition += 2)
+      held_for_reset[partition] = 1'b1;
   endtask
 
+  // Masks sent without a credit so far; the counter's snapshot trails by up to 8 ring cycles. Reads that
+  // follow each other see snapshots taken at different clk phases while ring_clk walks across clk.
   task automatic check_kill_errors();
     repeat (10) @(posedge ring_clk);
-    ring_expect(0, 8'h03, 16'(kill_errors_sent), "KILL_ERRORS");
+    repeat (4)
+      ring_expect(0, 8'h03, 16'(kill_errors_sent), "KILL_ERRORS");
   endtask
 
   task automatic test_core_reset();
@@ -1456,6 +1475,8 @@ module hsr_tb;
         test_workload(1'b0);
       end
       "core_reset": begin
+        // ring_clk slips 0.07 ns a cycle against clk, so the crossings meet clk at every phase
+        ring_period = 10.07;
         reset_probes = 1'b1;
         if (spend_at_once == 0)
           spend_at_once = 40;
