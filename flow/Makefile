@@ -71,6 +71,17 @@ final:
 	$(call need,5_route.odb)
 	$(ORFS) do-finish do-gds
 
+# ECO
+# Violations left on the routed database are mended there and written as the
+# filled stage of the eco variant, which is then reported and streamed again.
+# Without a violation the script writes nothing and the base results stand.
+ECO_RESULTS := $(WORK)/results/asap7/$(BLOCK)/eco
+.PHONY: eco
+eco:
+	$(call need,6_final.odb)
+	$(ORFS) run RUN_SCRIPT=flow/$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=eco HSR_ECO_RESULTS=$(ECO_RESULTS)
+	if test -f ../$(ECO_RESULTS)/6_1_fill.odb; then $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; fi
+
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session of its own.
 VIEW_CORNERS ?= slow typical fast
@@ -97,6 +108,13 @@ check-floorplan:
 	cd .. && $(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py \
 	  --odb $${HSR_CHECK_ODB:-$(RESULTS)/3_place.odb} --floorplan-odb $(RESULTS)/2_floorplan.odb \
 	  --config $(CONFIG) --level $(BLOCK)
+
+# The top's floorplan, pin, layer, station and scan targets on its placed database.
+.PHONY: check-top-floorplan
+check-top-floorplan:
+	$(call need,3_place.odb)
+	cd .. && $(OPENROAD) -no_splash -exit -python scripts/check_top_floorplan.py \
+	  --odb $${HSR_CHECK_ODB:-$(RESULTS)/3_place.odb} --config $(CONFIG)
 
 # Each check must fail on a deliberately bad input.
 check-bad:

@@ -39,3 +39,17 @@ top-route-1,hsr_top,detailed route (stopped),,,,0,,,,detailed routing of top-grt
 part-place-13,hsr_part,place,-87.5,-167.5,-15.0,,,7208,27735,die 123.66 x 120.42 um with a 50 um band; band 48% full after placement; floorplan check fails on utilization (50% against 54%) (runs/part-grt-03.rst)
 part-cts-04,hsr_part,cts,0.8,0.0,10.0,,,7995,35705,clock tree of part-place-13; 1721 hold buffers; band 58% full (69% with the 40 um band) (runs/part-grt-03.rst)
 part-grt-03,hsr_part,global route (stopped),-94.2,-801.8,,0,,,,global route of part-cts-04; overflow 790/40/3 at iterations 5/10/15 then 0; setup repair at global-route parasitics from -195 to -94 ps stopped; no hold repair or detailed route (runs/part-grt-03.rst)
+part-cts-05,hsr_part,cts,0.2,0.0,10.0,,,8151,37785,clock gates ICGx2 LVT and cloned to 48 registers; tree balanced from timed arrivals; SS flop latency 229 ps mean from the pin; spread 56 ps SS 41 ps FF; hold buffers 8.0% of cell area (runs/part-cts-05.rst)
+part-grt-04,hsr_part,global route,46.4,0.0,-28.4,0,,8151,37785,global route of part-cts-05 without repair; slack at global-route parasitics read back from guides at SS; clock nets with a non-default rule get no wire capacitance from the global-route estimate (runs/part-grt-04.rst)
+top-place-12,hsr_top,place,,,,,,4007,24007,die 412 x 300.52 um for the 123.66 x 120.42 um partition; channels 9.99 um; spine 40.23 um; only flow-mode timing reported (scan_en before its tree) (runs/top-cts-4.rst)
+top-cts-4,hsr_top,cts,-118.6,-375.1,3.0,,,4739,32539,own trunk and column taps; top registers balanced to pin mean plus 320.7 ps (4_cts view); pins 258-262 ps; registers 560-589 ps against 581 ps; 6606 hold buffers (10.2% of area) (runs/top-cts-4.rst)
+top-grt-3,hsr_top,global route,-24.8,-42.5,8.4,0,,4777,32967,global route of top-cts-4 with the leaf rule; trunk nets were signal nets so the routed trunk ran faster and the pins spread 211-232 ps; hold buffers 10.6% of area (runs/top-cts-4.rst)
+part-synth-02,hsr_part,synth,,,,,,6802,28164,RTL with registered read ports and queue buses; clean build/hsr_part
+part-place-14,hsr_part,place,-113.7,-309.2,-14.7,,,7493,30736,50 um band in the committed flow; floorplan 52.0%; worst u_depth_test/write_punch to the tag writer through the band buffers
+part-cts-06,hsr_part,cts,0.8,0.0,10.0,,,8625,40524,balanced tree without non-default rules; SS flop latency 246 ps mean from the pin; spread 55 ps SS 34 ps FF; 7260 hold buffers 9.35% of cell area; buffer cap raised to 30% (runs/part-cts-06.rst)
+part-grt-05,hsr_part,global route (failed),,,,7673,,8625,40524,global route of part-cts-06 did not converge in 30 iterations (35 min); 577 mm of wire against 424 mm before the registered read ports; overflow at the lower band edge over the depth and tag columns (runs/part-grt-05.rst)
+part-route-01,hsr_part,detailed route (failed),,,,0,,8151,37785,detailed route of part-grt-04 (previous RTL) stopped after 10.6 min at 8 threads with DRT-0255 on 14 workers along the pin edges of the depth register files; every macro pin half an M4 pitch off the tracks; macros now placed on tracks (runs/part-route-01.rst)
+top-synth-3,hsr_top,synth,,,,,,,20956,RTL 1c51c7e with every top input straight into a flop; cells exclude the partitions
+top-place-13,hsr_top,place,,,,,,4149,24161,committed flow on the new RTL; partition views from the tree of part-cts-05; only flow-mode timing reported (runs/top-route-2.rst)
+top-cts-5,hsr_top,cts,-116.2,-162.6,8.2,,,5011,33618,trunk and balance to 242.5 ps; pins 249.5-251.9 ps; registers 483-511 ps against 493 ps; 6605 hold buffers (9.6% of area) (runs/top-route-2.rst)
+top-grt-4,hsr_top,global route,-10.5,-15.8,10.0,0,,5063,34160,pins 254-263 ps; registers 494-533 ps against 501 ps; ring pins 272-289 ps; hold buffers 10.1% of area; worst the west scan input into partition 5 (runs/top-route-2.rst)

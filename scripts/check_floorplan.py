@@ -11,6 +11,7 @@ import odb
 MACRO_COLUMNS = 6
 MACROS_PER_COLUMN = 2
 COLUMN_HEIGHT_UM = 67.2
+TRACK_STEP_UM = 0.048  # macros rise by less than one M4 pitch to put their pins on tracks
 PAIR_ORIENTS = ["MY", "R0"] * 3
 PAIR_CONTENTS = [("depth",), ("committed", "pending"), ("queue",)]
 UTILIZATION_SLACK_PCT = 2.0
@@ -146,7 +147,7 @@ def check_macros(settings, macros, core, unit):
         names = [inst.getName() for inst in column]
         if len(column) > MACROS_PER_COLUMN:
             fail(f"column {index} holds {len(column)} macros: {names}")
-        if column[0].getBBox().yMin() != core.yMin():
+        if not 0 <= column[0].getBBox().yMin() - core.yMin() < TRACK_STEP_UM * unit:
             fail(f"column {index} does not stand on the south core edge")
         height = (column[-1].getBBox().yMax() - column[0].getBBox().yMin()) / unit
         if height > COLUMN_HEIGHT_UM + 1e-6:

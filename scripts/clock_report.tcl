@@ -38,6 +38,7 @@ proc read_part_report {path corner} {
     } elseif {[regexp {^derated (\S+) early (\S+) late (\S+) skew (\S+)$} $line -> clock early late skew]} {
       dict set found $clock derated [list $early $late]
     } elseif {[regexp {^(spread|sram_offset) (\S+) (\S+)$} $line]} {
+    } elseif {[regexp {^pin (\S+) early (\S+) late (\S+)$} $line]} {
     } elseif {[regexp {^(common|port_hold|limit) } $line]} {
     } elseif {$line eq "end"} {
       set ended 1
@@ -104,6 +105,13 @@ if {$level eq "hsr_top"} {
 set ::env(SIGNOFF_MODE) func
 read_sdc $sdc_file
 source $kit/setRC.tcl
+
+# Placement estimates use the level's own wire settings, where it has them,
+# as its flow does (the partition's clock wires on M5).
+if {[file isfile flow/$level/parasitics.tcl]} {
+  set ::env(PLATFORM_DIR) $kit
+  source flow/$level/parasitics.tcl
+}
 set_propagated_clock [all_clocks]
 if {$spef_file ne ""} {
   read_spef $spef_file
@@ -169,10 +177,28 @@ proc clock_net_of {pin} {
   return [get_full_name [lindex $clocks 0]]
 }
 
+# A partition's latency counts from its clock pin. The SDC's driving cell on the
+# port is the top's business, so the arrival at the first load of the port is
+# taken off every sink.
+set pin_offset(min) 0.0
+set pin_offset(max) 0.0
+proc pin_arrival {clock which} {
+  set net [get_nets [[[[ord::get_db_block] findBTerm $clock] getNet] getName]]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {![llength $loads]} {
+    fail "clock port $clock drives no pin"
+  }
+  set values {}
+  foreach load $loads {
+    lappend values [arrival $load $which]
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+
 proc stats {pins which} {
   set values {}
   foreach pin $pins {
-    lappend values [arrival $pin $which]
+    lappend values [expr {[arrival $pin $which] - $::pin_offset($which)}]
   }
   set values [lsort -real $values]
   set total 0.0
@@ -220,10 +246,16 @@ foreach clock {clk ring_clk} {
   if {![llength $flops]} {
     fail "$clock reaches no flop"
   }
+  if {$level eq "hsr_part"} {
+    foreach which {min max} {
+      set pin_offset($which) [pin_arrival $clock $which]
+    }
+    emit "pin $clock early [ps $pin_offset(min)] late [ps $pin_offset(max)]"
+  }
   set common [common_pin $clock]
   set common_pessimism 0.0
   if {$common ne ""} {
-    set common_pessimism [expr {[arrival $common max] - [arrival $common min]}]
+    set common_pessimism [expr {([arrival $common max] - $pin_offset(max)) - ([arrival $common min] - $pin_offset(min))}]
     emit "common $clock [get_full_name $common] pessimism [ps $common_pessimism]"
   }
 
@@ -247,6 +279,11 @@ foreach clock {clk ring_clk} {
 
 unset_timing_derate
 foreach clock {clk ring_clk} {
+  if {$level eq "hsr_part"} {
+    foreach which {min max} {
+      set pin_offset($which) [pin_arrival $clock $which]
+    }
+  }
   set flops [sinks $clock flop]
   set srams [sinks $clock sram]
   set all [concat $flops $srams]

@@ -40,13 +40,16 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# Sized for 54% at the floorplan (cells with scan flops, and macros, over the
-# core) on the site grid of 0.054 x 0.27 um, with a core margin of four rows.
-export DIE_AREA  = 0 0 123.66 110.16
-export CORE_AREA = 1.08 1.08 122.58 109.08
+# The width was sized for 54% at the floorplan (cells with scan flops, and
+# macros, over the core) on the site grid of 0.054 x 0.27 um, with a core
+# margin of four rows. The die is 38 rows taller than that, which deepens the
+# band along the spine edge to 50 um and brings the floorplan to 50%, because
+# a 40 um band was 69% full after the clock tree and global routing diverged.
+export DIE_AREA  = 0 0 123.66 120.42
+export CORE_AREA = 1.08 1.08 122.58 119.34
 
-export HSR_UTILIZATION_TARGET = 54
-export HSR_BAND_DEPTH         = 40
+export HSR_UTILIZATION_TARGET = 50
+export HSR_BAND_DEPTH         = 50
 export HSR_MACRO_GAP          = 1.08
 export HSR_DEPTH_MACROS       = *depth*
 export HSR_COMMITTED_MACROS   = *committed*
@@ -97,7 +100,19 @@ export HSR_CROSSING_BUFFER          = BUFx4_ASAP7_75t_L
 export HSR_CROSSING_OFFSET          = 3.0
 
 # CLOCK TREE
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The tree builder takes each clock gate for a macro and by default groups
+# them up to 67 um apart, so gates are grouped by ten within 15 um instead.
+# The tree's own delay buffers are replaced after it by clock_balance.tcl.
+# Nets with a non-default rule get no wire capacitance from the global-route
+# estimate, which hid the upper tree from the repair at global route, so the
+# tree is built without one.
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L \
+                                -buf_list {$(CTS_BUF_LIST)} -macro_clustering_size 10 \
+                                -macro_clustering_max_diameter 15 -apply_ndr none
+export HSR_CLOCK_GATE_CELL    = ICGx2_ASAP7_75t_L
+export HSR_CLOCK_GATE_FANOUT  = 48
+export HSR_SRAM_CLOCK_LEAD    = 20
 export HOLD_SLACK_MARGIN      = 10
 # Buffer removal would take out the band buffers of the channel crossings.
 export SKIP_BUFFER_REMOVAL    = 1

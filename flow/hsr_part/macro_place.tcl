@@ -46,18 +46,40 @@ set channel [expr {($core_east - $core_west - 6 * $macro_width - 2 * $back_gap) 
 set channel [expr {floor($channel / $site_width) * $site_width}]
 puts "macro_place.tcl: macro channels [format %.2f $channel] um wide"
 
+# PIN TRACKS
+# The register files' pins are 24 nm squares on M4, which a macro on the core
+# edge leaves exactly between two M4 tracks, and the router then failed to
+# reach them (part-route-01). Each macro is raised to the next place where its
+# pins lie on a track, by less than one pitch. Mirroring about the y axis
+# keeps the pins' heights.
+set m4_tracks [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set track_origin [lindex [$m4_tracks getGridY] 0]
+set track_pitch [expr {[lindex [$m4_tracks getGridY] 1] - $track_origin}]
+
+proc on_track {inst y} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  set offset [expr {($y + $pin_y - $::track_origin) % $::track_pitch}]
+  return [expr {$offset ? $y + $::track_pitch - $offset : $y}]
+}
+
 # The two macros of a column abut, which place_macro refuses because of the
 # halo, so their places are set in the database.
 set x $core_west
 set column_index 0
 foreach column $columns {
   lassign $column orient insts
-  set y $core_south
+  set y [ord::microns_to_dbu $core_south]
   foreach inst $insts {
+    set y [on_track $inst $y]
     $inst setOrient $orient
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setLocation [ord::microns_to_dbu $x] $y
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [ord::dbu_to_microns [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [[$inst getMaster] getHeight]}]
   }
   if {$column_index % 2 == 0} {
     set x [expr {$x + $macro_width + $channel}]

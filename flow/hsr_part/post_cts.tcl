@@ -69,6 +69,8 @@ dict for {name entries} $sram_pins {
   }
   utl::info FLW 911 "$name clocked beside [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um away"
 }
+
+source flow/hsr_part/clock_balance.tcl
 global_connect
 
 # TIMING REPAIR
@@ -78,6 +80,9 @@ set ::clock_tree_built 1
 read_sdc $::env(HSR_SDC)
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+
+# Shift mode is timed in the same pass, so nearly every scan link takes a
+# hold buffer, which passes the default cap of 20% new buffers.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
