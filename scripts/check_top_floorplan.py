@@ -92,6 +92,31 @@ def main():
         if box[0] > boxes.get(index + 2, [1e9])[0]:
             failures.append(f"partition {index} stands east of partition {index + 2}")
 
+    # STATIONS
+    # Each station's registers must be centred under its own column, so that its boundary paths stay short.
+    columns = {}
+    for index, box in boxes.items():
+        span = columns.setdefault(index // 2, [box[0], box[2]])
+        span[0], span[1] = min(span[0], box[0]), max(span[1], box[2])
+    stations = {}
+    for inst in block.getInsts():
+        match = re.match(r"gen_station\\?\[(\d+)\\?\]", inst.getName())
+        if match and REGISTER.match(inst.getMaster().getName()):
+            box = inst.getBBox()
+            stations.setdefault(int(match.group(1)), []).append((box.xMin() + box.xMax()) / 2 / um)
+    for column in sorted(columns):
+        if column not in stations:
+            failures.append(f"column {column} has no station registers (gen_station[{column}])")
+            continue
+        xs = sorted(stations[column])
+        median = xs[len(xs) // 2]
+        low, high = columns[column]
+        if not low <= median <= high:
+            failures.append(f"station {column} registers centre at x={median:.1f} um, outside its column "
+                            f"({low:.1f} to {high:.1f} um)")
+    for column in sorted(set(stations) - set(columns)):
+        failures.append(f"station {column} has no column of partitions")
+
     # KEEP-OUTS
     halo = float(settings.get("MACRO_PLACE_HALO", "0 0").split()[0])
     for inst in block.getInsts():
@@ -170,11 +195,16 @@ def main():
         for chain in (0, 1):
             bterm = block.findBTerm(f"scan_out[{chain}]")
             net = bterm.getNet() if bterm else None
+            # Repair may buffer the wire from the chain's last flop to the port.
             driver = None
-            if net:
-                for iterm in net.getITerms():
+            for _ in range(20):
+                driver = None
+                for iterm in net.getITerms() if net else []:
                     if iterm.isOutputSignal():
                         driver = iterm
+                if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+                    break
+                net = driver.getInst().findITerm("A").getNet()
             if driver is None or not driver.getInst().getMaster().getName().startswith("SDFH"):
                 failures.append(f"scan_out[{chain}] is not driven by a scan flop")
         for inst in block.getInsts():

@@ -5,8 +5,8 @@ export PLATFORM        = asap7
 BLOCK_DIR = flow/hsr_top
 
 # PARTITION VIEWS
-# The partition enters as a macro, by the abstract of its placed database. Each Liberty view is written in a
-# session with that corner alone, from an SDC without set_driving_cell.
+# The partition enters as a macro, by the abstract of one of its stage databases (part_views.sh). Each Liberty
+# view is written in a session with that corner alone, from an SDC without set_driving_cell.
 HSR_PART_VIEWS ?= build/hsr_top/part_views
 export HSR_PART_LEF      = $(HSR_PART_VIEWS)/hsr_part.lef
 export HSR_PART_SLOW_LIB = $(HSR_PART_VIEWS)/hsr_part_slow.lib
@@ -40,10 +40,10 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# Two rows of three partitions (123.66 x 110.16 um) at a column pitch of 133.66 um, beside a 40 um spine, with
+# Two rows of three partitions (123.66 x 120.42 um) at a column pitch of 133.66 um, beside a 40 um spine, with
 # about 10 um of margin all round.
-export DIE_AREA            = 0 0 412 280
-export CORE_AREA           = 1.08 1.08 410.94 278.91
+export DIE_AREA            = 0 0 412 300.52
+export CORE_AREA           = 1.08 1.08 410.94 299.43
 export HSR_CHANNEL         = 10
 export HSR_SPINE           = 40
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
@@ -73,8 +73,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT     = 100
 
 # CLOCK TREE
-# LVT buffers only. The tree builder balances the partitions' clock pins by the clock-tree path in their views, so
-# the top's own registers arrive that much after the pins.
+# LVT buffers only. The trunks to the partition pins are built in PRE_CTS_TCL and the tree builder serves only the
+# top's own registers below them. POST_CTS_TCL then delays those registers to the pins' arrival plus the latency
+# that the partition's view gives.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/pre_cts.tcl
@@ -87,3 +88,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_global_route.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/layer_rc.tcl
+
+# GDS
+# The partition's own layout is merged into the top's.
+HSR_PART_GDS ?= build/hsr_part/results/asap7/hsr_part/base/6_final.gds
+export ADDITIONAL_GDS = $(HSR_PART_GDS)

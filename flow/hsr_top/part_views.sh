@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # usage: flow/hsr_top/part_views.sh [STAGE]   (from the project root; STAGE defaults to 3_place)
+# HSR_PART_SOURCE names another results folder of the partition, such as a trial's.
 set -euo pipefail
 
 stage=${1:-3_place}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-source_dir=build/hsr_part/results/asap7/hsr_part/base
+source_dir=${HSR_PART_SOURCE:-build/hsr_part/results/asap7/hsr_part/base}
 views=${HSR_PART_VIEWS:-build/hsr_top/part_views}
 work=$views/work
 results=$work/results/asap7/hsr_part/base

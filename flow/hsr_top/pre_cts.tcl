@@ -1,7 +1,7 @@
 # CLOCK WIRES
-# Clock nets are routed on M5 and above, so the tree is built and timed with M5's resistance and not the
-# platform's 51 ohm/um.
-set_wire_rc -clock -layer M5
+# Clock nets are routed on M5 and above, so the tree is built and timed with M5 (vertical) and M6 (horizontal)
+# and not the platform's 51 ohm/um.
+set_wire_rc -clock -layers {M5 M6}
 
 # SCAN ENABLE TREE
 # Placement repair buffered scan_en as one chain of about 150 buffers along the spine, 2.2 ns long. The
@@ -131,3 +131,20 @@ global_connect
 estimate_parasitics -placement
 repair_design
 utl::info FLW 921 "pre_cts: scan_en reaches [llength $loads] pins over [llength $leaves] leaf and [llength $columns] column buffers"
+
+# CLOCK TRUNKS
+# The ring clock's trunk runs 8 um below the spine's centre line, clear of the core clock's buffers.
+source flow/hsr_top/clock_trunk.tcl
+clock_trunk clk $centre_y BUFx12f_ASAP7_75t_L 120
+clock_trunk ring_clk [expr {$centre_y - 8 * $dbu}] BUFx12f_ASAP7_75t_L 120
+
+# The tree builder serves the column roots and every net behind a clock gate, and nothing above them.
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets [join [concat $::hsr_clock_nets $gated] " "]]
+utl::info FLW 922 "pre_cts: tree builder limited to [llength $::hsr_clock_nets] column roots and [llength $gated] gated nets"
