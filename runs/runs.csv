@@ -53,3 +53,8 @@ top-synth-3,hsr_top,synth,,,,,,,20956,RTL 1c51c7e with every top input straight 
 top-place-13,hsr_top,place,,,,,,4149,24161,committed flow on the new RTL; partition views from the tree of part-cts-05; only flow-mode timing reported (runs/top-route-2.rst)
 top-cts-5,hsr_top,cts,-116.2,-162.6,8.2,,,5011,33618,trunk and balance to 242.5 ps; pins 249.5-251.9 ps; registers 483-511 ps against 493 ps; 6605 hold buffers (9.6% of area) (runs/top-route-2.rst)
 top-grt-4,hsr_top,global route,-10.5,-15.8,10.0,0,,5063,34160,pins 254-263 ps; registers 494-533 ps against 501 ps; ring pins 272-289 ps; hold buffers 10.1% of area; worst the west scan input into partition 5 (runs/top-route-2.rst)
+top-route-2,hsr_top,detailed route (stopped),,,,0,12881,,,detailed routing of top-grt-4 at 4 threads; pin access 8 min; first pass 53 min with 12881 markers (M2 6300 and M3 3270; M7 10); stopped in the second pass for lack of time (runs/top-route-2.rst)
+part-place-15,hsr_part,place,-12.6,-46.6,-14.2,,,7491,30781,issue register's depths fenced in the depth channel; 1483 cells moved from channels into the band (2169 in part-place-14); input stage back at x 31 um and scoreboard at x 79 um (runs/part-grt-06.rst)
+part-cts-07,hsr_part,cts,1.0,0.0,10.0,,,8348,36293,chains stitched again by clock gate group and leaf net after the tree; 2866 hold buffers 3.88% of cell area (7260 and 9.35% in part-cts-06); 145 of them on scan links (runs/part-grt-06.rst)
+part-grt-06,hsr_part,global route (failed),,,,2899,,8348,36293,did not converge in 30 iterations (39 min at 4 threads); 507 mm of wire; overflow left over the depth and committed-tag columns where write_depths reach band buffers legalized east of the full rows above the depth channel (runs/part-grt-06.rst)
+part-route-02,hsr_part,detailed route (stopped),,,,0,23971,8151,37785,part-grt-04 (previous RTL) with the macros on the M4 tracks; no DRT-0418 and no DRT-0255; first pass 60 min at 8 threads left 23971 violations; stopped early in the second pass (runs/part-route-02.rst)

@@ -134,32 +134,105 @@ proc scan_domain {clock masters} {
   return $found
 }
 
-# STITCH
-# A chain runs through its flops in horizontal bands from north to south,
-# east and west in turn, from scan_in[k] to scan_out[k], or from south to
-# north with start south. The RTL ties the scan outputs low, so the tie is
-# taken off first.
-proc scan_stitch {chain clock band {start north}} {
-  set block [ord::get_db_block]
-  set flops [scan_domain $clock SDFH*]
-  if {![llength $flops]} {
-    error "scan.tcl: no scan flop on $clock"
-  }
+# ORDER
+# Items run in horizontal bands from north to south, east and west in turn,
+# or from south to north with start south. Each item is {x y value}.
+proc scan_serpentine {items band start} {
   set band_dbu [ord::microns_to_dbu $band]
   set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    if {![$inst isPlaced]} {
-      error "scan.tcl: [$inst getName] is not placed"
-    }
+  foreach item $items {
+    lassign $item x y value
     set row [expr {$start eq "south" ? $y / $band_dbu : -($y / $band_dbu)}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list $row $along $value]
   }
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     lappend ordered [lindex $item 2]
   }
+  return $ordered
+}
+
+proc scan_middle {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# The clock gate, or the clock root, above a leaf net of the built tree.
+proc scan_gate_of {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+}
+
+# With the clock tree built, neighbours on a chain under different clock
+# gates differ by the skew between the branches, and most of those links took
+# a hold buffer (part-grt-05). Order leaf then takes every flop of one gate
+# group, one leaf net after the other, before the next group, and groups,
+# leaves and flops each run in bands as above.
+proc scan_order {flops band start order} {
+  if {$order eq "place"} {
+    return [scan_serpentine [lmap inst $flops {
+      concat [$inst getLocation] [list $inst]
+    }] $band $start]
+  }
+  set groups {}
+  foreach inst $flops {
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend groups [scan_gate_of $leaf] [list [$leaf getName] $inst]
+  }
+  set gate_items {}
+  dict for {gate members} $groups {
+    set leaves {}
+    foreach member $members {
+      dict lappend leaves {*}$member
+    }
+    set leaf_items {}
+    dict for {leaf insts} $leaves {
+      lappend leaf_items [concat [scan_middle $insts] [list [scan_serpentine [lmap inst $insts {
+        concat [$inst getLocation] [list $inst]
+      }] $band $start]]]
+    }
+    set all [lmap member $members {lindex $member 1}]
+    lappend gate_items [concat [scan_middle $all] [list [concat {*}[scan_serpentine $leaf_items $band $start]]]]
+  }
+  return [concat {*}[scan_serpentine $gate_items $band $start]]
+}
+
+# STITCH
+# A chain runs from scan_in[k] to scan_out[k] in the order above. The RTL
+# ties the scan outputs low, so the tie is taken off first. A chain can be
+# stitched again after the clock tree, and its old last flop keeps its output.
+proc scan_stitch {chain clock band {start north} {order place}} {
+  set block [ord::get_db_block]
+  set flops [scan_domain $clock SDFH*]
+  if {![llength $flops]} {
+    error "scan.tcl: no scan flop on $clock"
+  }
+  foreach inst $flops {
+    if {![$inst isPlaced]} {
+      error "scan.tcl: [$inst getName] is not placed"
+    }
+  }
+  set ordered [scan_order $flops $band $start $order]
 
   set previous [scan_port_net "scan_in\[$chain\]"]
   foreach inst $ordered {
@@ -180,7 +253,9 @@ proc scan_stitch {chain clock band {start north}} {
   set tie_net [$out getNet]
   if {$tie_net ne "NULL"} {
     $out disconnect
-    if {![llength [$tie_net getBTerms]]} {
+    set tie_driver [$tie_net getFirstOutput]
+    if {![llength [$tie_net getBTerms]] && ($tie_driver eq "NULL" ||
+        [string match TIE* [[[$tie_driver getInst] getMaster] getName]])} {
       set loads 0
       foreach iterm [$tie_net getITerms] {
         if {[$iterm isInputSignal]} { incr loads }
@@ -194,16 +269,16 @@ proc scan_stitch {chain clock band {start north}} {
     }
   }
   $out connect $previous
-  utl::info FLW 901 "scan: chain $chain on $clock stitched through [llength $ordered] flops"
+  utl::info FLW 901 "scan: chain $chain on $clock stitched through [llength $ordered] flops in $order order"
   return [llength $ordered]
 }
 
 # Every scan flop must be on exactly one chain.
-proc scan_stitch_all {clocks band {start north}} {
+proc scan_stitch_all {clocks band {start north} {order place}} {
   set total 0
   set chain 0
   foreach clock $clocks {
-    incr total [scan_stitch $chain $clock $band $start]
+    incr total [scan_stitch $chain $clock $band $start $order]
     incr chain
   }
   set scan_flops 0

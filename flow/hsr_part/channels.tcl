@@ -1,7 +1,7 @@
-# A channel between facing columns holds only the units named for it, the
-# k-th list of units in the k-th channel from the west. The macros block M1
-# to M4, so a unit spread over two channels sends its own wires the long way
-# round through the band.
+# A channel between facing columns holds only the cells named for it, the
+# k-th list of cell name patterns in the k-th channel from the west. The
+# macros block M1 to M4, so a unit spread over two channels sends its own
+# wires the long way round through the band.
 set block [ord::get_db_block]
 set keepout [ord::microns_to_dbu $::env(HSR_CHANNEL_KEEPOUT)]
 
@@ -19,7 +19,7 @@ if {[llength $edges] != 6} {
 }
 
 set pair 0
-foreach units $::env(HSR_CHANNEL_UNITS) {
+foreach patterns $::env(HSR_CHANNEL_UNITS) {
   set west [lindex [dict get $columns [lindex $edges [expr {2 * $pair}]]] 0]
   set east [lindex [dict get $columns [lindex $edges [expr {2 * $pair + 1}]]] 0]
   set x_min [expr {[[$west getBBox] xMax] + $keepout}]
@@ -30,18 +30,18 @@ foreach units $::env(HSR_CHANNEL_UNITS) {
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x_min $y_min $x_max $band
   set group [odb::dbGroup_create $region "channel_$pair"]
-  foreach unit $units {
+  foreach pattern $patterns {
     set members 0
     foreach inst [$block getInsts] {
-      if {[string match "$unit/*" [$inst getName]]} {
+      if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
         incr members
       }
     }
     if {!$members} {
-      error "channels.tcl: no cell of $unit"
+      error "channels.tcl: no cell matches $pattern"
     }
-    utl::info FLW 903 "channel $pair holds $members cells of $unit"
+    utl::info FLW 903 "channel $pair holds $members cells of $pattern"
   }
   incr pair
 }

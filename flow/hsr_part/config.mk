@@ -88,14 +88,16 @@ export SKIP_REPORT_METRICS    = 1
 export POST_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/post_detail_place.tcl
 
 # Global placement holds the depth test and the tag writer between their pairs
-# of columns. The feedback commit stays free, because its head match decides
-# the issue slot in the band within the same cycle.
-export HSR_CHANNEL_UNITS            = u_depth_test u_tag_writer
+# of columns, with the issue register's depths, which only the depth test
+# reads. The feedback commit stays free, because its head match decides the
+# issue slot in the band within the same cycle.
+HSR_ISSUE_DEPTHS = u_input/issue_depths* u_input/u_depths_gate/*
+export HSR_CHANNEL_UNITS            = {u_depth_test/* $(HSR_ISSUE_DEPTHS)} {u_tag_writer/*}
 export HSR_CHANNEL_KEEPOUT          = 1.08
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/channels.tcl
 export PRE_DETAIL_PLACE_TCL         = $(BLOCK_DIR)/pre_detail_place.tcl
-export HSR_CHANNEL_OWNERS           = {u_depth_test/* u_depth?/*} {u_tag_writer/* u_committed?/* u_pending?/*} \
-                                      {u_feedback/* u_queue?/*}
+export HSR_CHANNEL_OWNERS           = {u_depth_test/* u_depth?/* $(HSR_ISSUE_DEPTHS)} \
+                                      {u_tag_writer/* u_committed?/* u_pending?/*} {u_feedback/* u_queue?/*}
 export HSR_CROSSING_BUFFER          = BUFx4_ASAP7_75t_L
 export HSR_CROSSING_OFFSET          = 3.0
 

@@ -73,6 +73,12 @@ dict for {name entries} $sram_pins {
 source flow/hsr_part/clock_balance.tcl
 global_connect
 
+# SCAN ORDER
+# The chains are stitched again along the built tree, so that a shift link
+# seldom joins two branches of it and needs no hold buffer.
+source flow/common/scan.tcl
+scan_stitch_all $::env(HSR_SCAN_CLOCKS) 10.0 south leaf
+
 # TIMING REPAIR
 # Port budgets count from the mean register clock, which the tree has just
 # set, so the SDC is read again before timing repair.
@@ -81,8 +87,9 @@ read_sdc $::env(HSR_SDC)
 estimate_parasitics -placement
 report_clock_skew
 
-# Shift mode is timed in the same pass, so nearly every scan link takes a
-# hold buffer, which passes the default cap of 20% new buffers.
+# Shift mode is timed in the same pass. With the chains in placement order
+# nearly every scan link took a hold buffer, which passed the default cap of
+# 20% new buffers.
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -2,8 +2,9 @@ source flow/common/scan.tcl
 source flow/hsr_part/crossings.tcl
 
 # Chain 0 takes the clk flops and chain 1 the ring_clk flops, ordered in 10 um
-# bands. The chains end at the spine edge, because scan_out has only 300 ps
-# inside the partition in functional mode.
+# bands until post_cts.tcl orders them along the tree. The chains end at the
+# spine edge, because scan_out has only 300 ps inside the partition in
+# functional mode.
 scan_stitch_all $::env(HSR_SCAN_CLOCKS) 10.0 south
 
 # CHANNEL CROSSINGS
