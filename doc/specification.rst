@@ -347,14 +347,17 @@ die is sized from that count.
 
 * Standard cells: 3,740 um2 as synthesized, about 4,200 um2 once the 6,216 flops are swapped for scan flops.
 * Macros: 7 x (8.36 x 33.6 um) + 4 x (8.36 x 28.0 um) = 2,900 um2.
-* At 54% the core needs about 13,100 um2. We kept the height, so that the macro columns and the band along the
-  spine edge stay as planned, and widened the die to 123.66 x 110.16 um, with a core of 121.50 x 108.00 um.
+* At 54% the core needs about 13,100 um2. We kept the planned height for the macro columns and widened the die
+  to 123.66 um.
+* A 40 um band along the spine edge was 69% full after the clock tree, and global routing then diverged
+  (part-grt-02). The die is therefore 38 rows taller, 123.66 x 120.42 um with a core of 121.50 x 118.26 um, and
+  the band is 51.1 um deep (part-grt-03).
 
-The floorplan starts at 54.7% and the placed partition holds 53.9% (part-place-04), counting standard cells, taps
+The floorplan starts at 50.0% and the placed partition holds 50.2% (part-place-13), counting standard cells, taps
 and macros over the core.
 
 Macros stand in six columns of at most two, flush with the south edge (the edge away from the spine). The tallest
-column is two 128x64 macros, 67.2 um, which leaves a band of about 40 um along the spine edge. The columns form three
+column is two 128x64 macros, 67.2 um, which leaves a band of about 50 um along the spine edge. The columns form three
 facing pairs, MY on the west and R0 on the east of each pair, so the pins of both columns open onto the logic channel
 between them. The back-to-back columns of neighbouring pairs stand 1.08 um apart. Six columns take 50.2 um of the
 core width, which leaves 23.06 um for each of the three channels.
@@ -381,10 +384,10 @@ has not been done yet.
 Top
 ~~~
 
-Three columns of 123.66 um partitions with 10 um channels span 391 um, and two rows of 110.16 um beside a 40 um spine
-span 260 um. With about 10 um margins the die is 412 x 280 um and the column pitch is 133.66 um. In the placed top
-the channels measure 9.97 and 10.02 um, below the 12 um limit of the specification, and the spine 40.23 um
-(top-place-7). The channels carry the top's power and a few of its cells.
+Three columns of 123.66 um partitions with 10 um channels span 391 um, and two rows of 120.42 um beside a 40 um spine
+span 280.84 um. With about 10 um margins the die is 412 x 300.52 um and the column pitch is 133.65 um. In the placed
+top the channels measure 9.99 um, below the 12 um limit of the specification, and the spine 40.23 um (top-place-12).
+The channels carry the top's power and a few of its cells.
 
 The spine's height is set by the buses along it. About 900 wires run its length: the two 240-bit block buses, the two
 160-bit request chains with their handshakes, the two kill broadcasts and the per-partition status lines. A 40 um
@@ -423,7 +426,7 @@ on the other is about 30 ps.
 =============================================================  ====================================
 budget                                                         value
 =============================================================  ====================================
-published partition latency, clock pin to sinks, SS            about 200 ps, tolerance at most 10 ps
+published partition latency, pin to sinks (estimate)           246 ps SS, 157 ps FF, within 10 ps
 sink spread inside a partition, flops and SRAM clock pins      at most 35 ps, with the SRAM offset
 spread of arrival at the six partition clock pins              at most 15 ps
 spread of the top's own sinks around their target              at most 10 ps
@@ -432,13 +435,16 @@ skew across partitions and top (15 + 10 + 35 + 10 + 30)        at most 100 ps
 insertion to any flop or SRAM clock pin                        at most 600 ps, planned about 440 ps
 =============================================================  ====================================
 
-The first partition tree (run part-cts-03, placement parasitics) gives a mean latency from the clock pin to the flops
-of 320 ps at SS and 191 ps at FF, with the register files 8 ps ahead of the flops at SS. Its sink spread is 131 ps at
-SS (78 ps over the flops alone) against the 35 ps budget, because the tree builder balances the 274 gated branches
-only coarsely, so no latency is published yet: a tolerance of 10 ps needs a hand-built tree for the gated branches
-first. Until then the top is balanced to the planned 200 ps (run top-cts-3). The top tree is balanced so that the
-top's own sinks arrive at the partition pin arrival plus the published latency. The ring clock has its own smaller
-tree of the same layout, and ring paths between partitions are closed for hold at both corners.
+The first partition tree (run part-cts-03) spread its sinks over 131 ps at SS, because the tree builder takes each
+clock gate for a macro, groups gates up to 67 um apart and balances them from its own estimates. The gates with more
+than 48 registers are now cloned beside their registers, gates are grouped within 15 um, and the builder's delay
+buffers are replaced by delay set from timed arrivals, with the leaf drivers sized toward the flops' mean at both
+corners (run part-cts-06). That gives a mean latency from the clock pin of 246 ps at SS and 157 ps at FF, which the
+table publishes as an estimate until the partition is routed, and a spread of 55 ps at SS and 34 ps at FF. The SS
+spread still misses its budget, from about 70 sinks on a few leaf nets. The top's trunks are built by hand to one tap
+a column, and its own registers are delayed to the partition pin arrival plus the published latency (run top-grt-4,
+with views of the tree database of run part-cts-05). The ring clock has its own smaller trunk of the same layout, and
+ring paths between partitions are closed for hold at both corners.
 
 Partition port budgets
 ----------------------
@@ -489,8 +495,17 @@ two drops add (Hierarchical flow from synthesis to signoff, section 5.2). Each S
 partition draw 33 mW over 0.0136 mm2, about 2.4 W/mm2 before any logic (2.9 W/mm2 on the planned die). Inside a
 partition the current only runs from the M5 straps, which the top feeds along their whole length, down to the cells.
 The top grid carries the current of every partition from the bumps, 198 mW of SRAM alone at six partitions, so the
-top takes the larger share. Feed points on the straps under each bump are at a pitch of about 45 um or less. The
-drop has not been analysed at either level yet.
+top takes the larger share.
+
+The top is fed from bumps on M9. Each rail's bumps stand on a square grid of 45 um, and the other rail's bumps sit at
+the centres of its squares, which gives 63 VDD and 48 VSS bumps on the die. Each 16 um pad feeds every M9 strap of its
+net that it covers. The sign-off tool's notes for ASAP7 give 1.3% of drop for such a grid at 1.6 W/mm2 with each
+rail's bumps 50 um apart. The SRAMs alone draw 1.6 W/mm2 over our die, and we allow as much again for logic and
+margin, 2.5 W/mm2 in all. The drop grows with the current density and with the square of the pitch, so 45 um gives
+about 1.3% x (2.5 / 1.6) x (45 / 50)^2 = 1.6%, which leaves 0.9% of the top's 2.5% for the M7 and M6 straps down to
+the partitions' M5 pins. At 55 um the same estimate reaches the whole share. The feed points are sign-off's power
+sources in ``signoff/hsr_top.toml``, written by ``flow/hsr_top/bumps.py``. The drop has not been analysed at either
+level yet.
 
 Scan
 ----
@@ -635,7 +650,7 @@ What the models leave out
 * The message model has one row, so one shade and one kill port, and no row alternation, ``PART_ENABLE`` or
   ``QUEUE_LIMIT``. Port 1 sends one tile per run, so only port 0 exercises the other-port rule.
 * It has no opaque blocks, no depths or lanes, a block FIFO of one entry in place of eight, and no station registers
-  or kill-mask latency. Visibility is checked in the pipeline model only.
+  or kill-mask latency. Visibility is checked in the pipeline model.
 * Masks with a wrong token or without a credit are not sent, and resets of either domain and the ring are left out.
 * The pipeline model holds one tile per run with two data blocks, so three fragments in one lane and three operations
   on one block in consecutive cycles are not covered. A run with three data blocks on one address was stopped at 5.4

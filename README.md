@@ -11,41 +11,46 @@ visible tags of the tile as shade requests. The kit is ASAP7 and the core clock 
 The top after placement (412 x 280 um, placement density): two rows of three partitions, the upper row mirrored so that
 every partition pin faces the spine, which holds the top logic between them.
 
-**Status: not signed off.** The RTL and its testbench pass, mutants and coverage pass at both levels, and both levels
-are placed within 50 ps of the period. The top has its clock tree and a global route without overflow. The
-partition's global route still overflows, so neither level is routed, there is no GDS, and the full sign-off run has
-not been made. Every open item stands in `signoff/pending`.
+**Status: not signed off.** The RTL and its testbench pass, with mutants, coverage and the eight-cycle kill-mask
+check at both levels. The partition has a balanced clock tree, and the top has its own clock trunks, a balanced tree
+and a global route without overflow. The partition's global route overflows on the current RTL, so neither level is
+routed, there is no GDS, and the full sign-off run has not been made. Every open item stands in `signoff/pending`.
 
 ## Targets
 
-Figures come from the runs named, all on the RTL of commit `e1516e9`. Runs are listed in `runs/runs.csv` with a
-record of each in `runs/`. Figures that rest on the typical-only register-file view or on the partition's placed
-abstract (every top figure) are estimates.
+Figures come from the runs named, all on the RTL of commit `1c51c7e`. Runs are listed in `runs/runs.csv` with a
+record of each in `runs/`. Every layout figure rests on placement or global-route parasitics and on the typical-only
+register-file view, and every top figure on partition views of a clock-tree database, so all are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| workload throughput (`bench_blocks_per_cycle`) | at least 1.95 | 1.913 at six partitions, **not met** | bench `test=workload` |
-| single-tile throughput | recorded | 1.927 | bench `test=single_tile` |
-| bench runs | all pass, under 40 s | 9 of 9 pass, 24 s | `signoff --only bench` |
+| workload throughput (`bench_blocks_per_cycle`) | at least 1.95 | 1.9095 at six partitions, **not met** | bench `test=workload` |
+| single-tile throughput | recorded | 1.9253 | bench `test=single_tile` |
+| bench runs | all pass, under 40 s | 9 of 9 pass, 22 to 24 s | `signoff --only bench` |
+| kill mask visible to the next test | at most 8 cycles | 8 cycles for every uncontended mask | `make kill-latency` |
 | coverage, lines / branches | 90% / 90% | top 99.7% / 99.6%, partition 100% / 100% | `signoff --only coverage` |
-| mutants, all / control | 26 of 30 / 14 of 20 | top 30 / 18, partition 28 / 17 | `signoff --only mutants` |
-| partition cells at first synthesis | plan 20,000, ceiling 40,000 | 27,766 | part-synth-01 |
-| top cells at first synthesis (six partitions) | plan 12,000, ceiling 24,000 | 20,831 | top-synth-2 |
-| unit cells | about 172,000 | about 187,000 at six partitions | part-synth-01, top-synth-2 |
-| partition placed WNS at SS | within 50 ps of 1.0 ns | -18.6 ps | part-place-11 |
-| top placed WNS at SS | within 50 ps of 1.0 ns | -64.5 ps placed, -24.4 ps after the tree, -36.6 ps at global route | top-place-11, top-cts-3, top-grt-2 |
-| global-route overflow | 0 | partition 17,337 after its tree (stopped), top 0 | part-grt-02, top-grt-2 |
+| mutants, all / control | 26 of 30 / 14 of 20 | top 29 / 18, partition 28 / 18 | `signoff --only mutants` |
+| partition cells at synthesis | plan 20,000, ceiling 40,000 | 28,164 | part-synth-02 |
+| top cells at synthesis (six partitions) | plan 12,000, ceiling 24,000 | 20,956 | top-synth-3 |
+| unit cells | about 172,000 | about 190,000 at six partitions | part-synth-02, top-synth-3 |
+| partition WNS at SS | within 50 ps of 1.0 ns | -12.6 ps placed, +1.0 ps after the tree | part-place-15, part-cts-07 |
+| top WNS at SS | within 50 ps of 1.0 ns | -10.5 ps at global route | top-grt-4 |
+| global-route overflow | 0 | partition 2,899, **not met**; top 0 | part-grt-06, top-grt-4 |
 | setup and hold flat, with parasitics | met | **not run** (no routed layout) | |
-| clock insertion to any flop or SRAM pin | at most 600 ps | partition 320 ps at SS, top registers 431 to 501 ps; partition flops near 600 ps once added | part-cts-03, top-cts-3 |
-| skew across partitions and top | at most 100 ps | partition sink spread alone 131 ps at SS, **not met** | part-cts-03 |
-| hold buffers | under 10% of cell area | partition 7.0% after its tree | part-cts-03 |
-| SLVT cells | at most 35% | 18.1% of the placed unit | `scripts/targets.py` on the placed levels |
-| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | **not run** | |
-| channels between partitions | at most 12 um | 9.97 and 10.02 um | `scripts/targets.py` on the placed top |
+| partition sink spread at SS | 35 ps (plan) | 54.6 ps (34.0 ps at FF), **not met** | part-cts-06 |
+| partition latency, pin to sinks | published with 10 ps tolerance | 246 ps SS, 157 ps FF (estimate) | part-cts-06 |
+| partition clock pin arrival spread | 15 ps (plan) | 8.5 ps | top-grt-4 |
+| clock insertion to any flop or SRAM pin | at most 600 ps | about 533 ps | top-grt-4 with part-cts-06 |
+| skew across partitions and top | at most 100 ps | **not measured** | |
+| hold buffers | under 10% of cell area | partition 3.88%, top 10.1% (**not met**) | part-grt-06, top-grt-4 |
+| SLVT cells | at most 35% | partition 14.4% | part-cts-06 |
+| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | **not run**; bumps 45 um apart, estimated 1.6% at the top | |
+| channels between partitions | at most 12 um | 9.99 um | top-place-12 |
 
 `PARTITIONS` is 6 because six copies come nearest 172,000 cells (seven give about 215,000 and eight about 243,000).
-The throughput goal needs at least seven: the same RTL gave 1.976 blocks per cycle at seven and 1.995 at eight, and
-at six the ports wait for a free partition for about 11% of the steady window (design-review finding DR15).
+The throughput goal needs at least seven: the RTL before the issue register gave 1.913 blocks per cycle at six,
+1.976 at seven and 1.995 at eight, and at six the ports wait for a free partition for about 11% of the steady window
+(design-review finding DR15).
 
 ## Layout of the repository
 
@@ -72,7 +77,7 @@ is signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants on both levels, the model self-test and vectors, the partition flow through placement with its checks, the top's synthesis, `signoff --early` on both levels and the own checks on bad inputs |
+| `make ci` | the test command, which `.ci/run` calls: lock, design, bench, coverage and mutants on both levels, the kill-mask latency check, the model self-test and vectors, the partition flow through placement with its checks, the top's synthesis, `signoff --early` on both levels and the own checks on bad inputs |
 | `make model` | both Murphi models, each within five minutes (outside CI) |
 | `make vectors` | writes `tests/cases` from the model |
 | `make -C flow BLOCK=hsr_part synth floorplan place cts route final` | one level's flow, stage by stage, into `build/hsr_part` |
@@ -86,30 +91,39 @@ command).
 
 Closed:
 
-- RTL of both levels at full size, with the 66 register-file macros of six partitions behind their wrappers.
+- RTL of both levels at full size, with the 66 register-file macros of six partitions behind their wrappers. The
+  register files' read ports and both queue buses leave flops, and every top input enters a flop first.
 - Testbench of nine runs written from the specification and checked against the reference model, all passing, with
-  the four cases of the second review (R1 to R4 in the design review) as directed checks.
-- Coverage and mutants at both levels, in CI.
+  the four cases of the second review (R1 to R4 in the design review) as directed checks, and the eight-cycle
+  kill-mask check bound into every run.
+- Coverage and mutants at both levels, in CI. Each surviving mutant is explained in the specification.
 - Both Murphi models pass. The message model found a deadlock between the ports, which the interface now rules out.
-- Both levels placed on the designed floorplan within 50 ps of the period. The own floorplan and placement checks
-  pass and fail on their bad inputs.
-- Scan chains stitched by location at both levels and flushed in simulation (14 chains, 43,287 scan flops); no
-  control output unknown after reset in Icarus, on the RTL and both synthesized netlists.
+- Partition floorplan with a 50 um band and the register-file pins on the M4 tracks; the own floorplan checks pass
+  on both levels and fail on their bad inputs.
+- Partition clock tree with cloned clock gates and delay set from timed arrivals (spread from 144 to 55 ps at SS).
+- Top clock trunks for `clk` and `ring_clk` built by hand, and the top's registers balanced to the partition pins'
+  arrival plus the partition latency; the top's power grid to M9 with sign-off's sources under the bumps.
+- Scan chains stitched by location at both levels and flushed in simulation; no control output unknown after reset
+  in Icarus, on the RTL and both synthesized netlists.
 
 Open (each with its figure in `signoff/pending`):
 
-- Throughput at six partitions (1.913 against 1.95).
-- Partition routing. Global routing after the clock tree overflows because the band along the spine is 69% full and
-  the two 192-bit queue buses cross both column pairs unregistered. A trial with a 50 um band (die 123.66 x 120.42 um,
-  part-grt-03) routed globally with no overflow after the tree, but left -94 ps at global-route parasitics on the
-  register-file read addresses; it is not yet in the flow, and the top's rows would follow the taller partition.
-- Partition clock tree: 320 ps of latency against the planned 200 ps and 131 ps of sink spread against 35 ps, from
-  the coarse balancing of 274 gated branches. The top must then be balanced to the measured latency.
-- Top: detailed routing, the ring clock's own balanced feed (partition ring pins spread 239 to 492 ps), and input
-  ports whose hold buffers sit on setup paths (`shd1_ready`, `kill0_valid`).
+- Throughput at six partitions (1.9095 against 1.95).
+- Partition routing. With the issue register ahead of the register files, global routing after the tree overflowed
+  (7,673, part-grt-05), because the issue stage's buses stayed in the band and spilled over the depth and tag
+  columns. With the issue depths placed in the depth channel it still overflows (2,899, part-grt-06), mostly where
+  `write_depths` runs over the depth and tag columns to band buffers pushed east. The previous RTL routed globally
+  without overflow, and its detailed route reached the end of its first pass with 23,971 violations before it was
+  stopped (part-route-02).
+- Partition sink spread (55 ps against 35 ps) and the top's hold buffers (10.1% against 10%). Scan chains are now
+  stitched again along the partition's built tree, which took its hold buffers from 7,260 to 2,866; the flush has
+  not been run on the restitched chains.
+- Top detailed routing (top-route-2 stopped in its second pass with 12,881 markers after the first, mostly on M2
+  and M3).
 - Detailed routing, GDS, hand-off views and the full sign-off run of both levels; flat timing, the per-position clock
-  report and IR drop, whose scripts are written and wait for routed data.
-- The RTL is not frozen.
+  report and IR drop, whose scripts are written and wait for routed data. The ECO stage (`make -C flow eco`) is
+  written and has not run.
+- The RTL is not frozen, because the partition may need its issue register moved into the depth test for routing.
 
-The own scripts are in `scripts/` and `flow/checks.mk`; `make check-bad-scripts` feeds each a bad input, and all 14
+The own scripts are in `scripts/` and `flow/checks.mk`; `make check-bad-scripts` feeds each a bad input, and all 15
 cases fail as they must.
