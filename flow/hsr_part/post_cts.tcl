@@ -56,7 +56,7 @@ dict for {name entries} $sram_pins {
     error "post_cts.tcl: no leaf buffer on $root_name"
   }
 
-  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_[string map {/ _} $name]"]
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_[string map {/ _} $name]"]
   lassign [$nearest getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
