@@ -52,16 +52,18 @@ cts:
 	$(call need,3_place.odb)
 	$(ORFS) do-cts
 
-route:
-	$(call need,4_cts.odb)
-	$(ORFS) do-route
+route: grt detail-route
 
 # Global route alone, to judge a database before detailed routing, and the
 # rest of the route stage after it.
 .PHONY: grt detail-route
+# The partition's route may keep overflow, on which the stock stage stops, so
+# it is routed by flow/common/global_route_congested.tcl.
+GRT_SCRIPT_hsr_part = flow/common/global_route_congested.tcl
+GRT_SCRIPT = $(GRT_SCRIPT_$(BLOCK))
 grt:
 	$(call need,4_cts.odb)
-	$(ORFS) do-5_1_grt
+	$(if $(GRT_SCRIPT),$(ORFS) run RUN_SCRIPT=$(GRT_SCRIPT) RUN_LOG_NAME_STEM=5_1_grt,$(ORFS) do-5_1_grt)
 
 detail-route:
 	$(call need,5_1_grt.odb)

@@ -58,3 +58,7 @@ part-place-15,hsr_part,place,-12.6,-46.6,-14.2,,,7491,30781,issue register's dep
 part-cts-07,hsr_part,cts,1.0,0.0,10.0,,,8348,36293,chains stitched again by clock gate group and leaf net after the tree; 2866 hold buffers 3.88% of cell area (7260 and 9.35% in part-cts-06); 145 of them on scan links (runs/part-grt-06.rst)
 part-grt-06,hsr_part,global route (failed),,,,2899,,8348,36293,did not converge in 30 iterations (39 min at 4 threads); 507 mm of wire; overflow left over the depth and committed-tag columns where write_depths reach band buffers legalized east of the full rows above the depth channel (runs/part-grt-06.rst)
 part-route-02,hsr_part,detailed route (stopped),,,,0,23971,8151,37785,part-grt-04 (previous RTL) with the macros on the M4 tracks; no DRT-0418 and no DRT-0255; first pass 60 min at 8 threads left 23971 violations; stopped early in the second pass (runs/part-route-02.rst)
+part-place-16,hsr_part,place,-132.8,-1163.2,,,,,,pocket over the third depth column fenced with the depth channel; 2753 cells moved into the band; scoreboard pushed to the band's east edge at 95-99% density; not adopted (runs/part-grt-07.rst)
+part-cts-08,hsr_part,cts,0.1,0.0,10.0,,,,,tree of part-place-16; balance target 289 ps; 2099 hold buffers; scan flush of this database passes (runs/part-grt-07.rst)
+part-grt-07,hsr_part,global route (stopped),,,,25472,,,,part-cts-08 with layer adjustments M2 0.35 M3 0.20 M4 0.10 M5 0.10; summed overflow 27255/24849/25472 after 5/10/15 extra iterations; stopped (runs/part-grt-07.rst)
+part-grt-08,hsr_part,global route,-507.2,-233267.2,-104.0,1449,,,,committed placement (as part-place-15 and part-cts-07) with the new layer adjustments and -allow_congestion; 491 mm of wire; overflow left over the committed-tag columns; band-buffer settling gave 1601 after 20 iterations and was not adopted; no repair at global route; register and SRAM clocks detoured through the overflow (runs/part-grt-08.rst)

@@ -122,3 +122,20 @@ export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
+
+# GLOBAL ROUTE
+# Overflow left after the congestion iterations is written to the congestion
+# report and the route goes on, so that the detailed router and sign-off give
+# real figures; the overflow is judged from the log before detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The stock stage's incremental routes take no -allow_congestion and stop with
+# GRT-0116 on the overflow left, so flow/Makefile routes this block with
+# flow/common/global_route_congested.tcl, which does not repair; the tree
+# stage's repair stands, and the ECO stage mends the routed database.
+
+# DETAILED ROUTE
+# The router's first pass took an hour at 8 threads (part-route-02), so the
+# route is bounded at its first three passes; violations left are listed as
+# misses.
+export DETAILED_ROUTE_END_ITERATION = 3

@@ -1,0 +1,30 @@
+# GLOBAL ROUTE WITH CONGESTION LEFT
+# The stock stage ends with incremental routes (after its repairs and its power
+# recovery) that take no -allow_congestion, so it stops with GRT-0116 wherever
+# overflow is left, even with its repairs skipped. This stage routes once with
+# the block's GLOBAL_ROUTE_ARGS, reports the overflow and timing, and writes the
+# database for the detailed router. Timing repair at global-route parasitics is
+# left to the ECO stage on the routed database.
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+source_step_tcl PRE GLOBAL_ROUTE
+
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+puts "global-route timing at the slow corner (setup) and the fast corner (hold)"
+report_worst_slack -max
+report_tns
+report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_worst_slack -min
+report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -violators
+
+write_guides $::env(RESULTS_DIR)/route.guide
+source_step_tcl POST GLOBAL_ROUTE
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
