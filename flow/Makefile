@@ -98,7 +98,7 @@ views:
 # CHECKS
 # check-placed leaves shift mode to signoff, because OpenSTA passes no edge
 # through a clock gate whose test enable is held at 1.
-.PHONY: check-placed check-floorplan check-bad image clean
+.PHONY: check-placed check-floorplan check-bad image routed-image clean
 check-placed:
 	$(call need,3_place.odb)
 	$(ORFS) run RUN_SCRIPT=flow/common/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
@@ -130,6 +130,13 @@ image:
 	mkdir -p ../$(dir $(IMAGE))
 	$(ORFS) run RUN_SCRIPT=flow/common/save_placed_image.tcl RUN_LOG_NAME_STEM=image HSR_IMAGE=$(IMAGE) \
 	  HSR_IMAGE_STAGE=$(IMAGE_STAGE)
+
+# The final report's picture of the routed block (power nets hidden, the
+# router's remaining violations as white crosses), scaled for doc/images.
+ROUTED_IMAGE ?= doc/images/$(BLOCK)_routed.png
+routed-image:
+	test -f ../$(REPORTS)/final_routing.webp.png
+	convert ../$(REPORTS)/final_routing.webp.png -resize 640x640 -colors 32 -strip ../$(ROUTED_IMAGE)
 
 clean:
 	rm -rf ../$(WORK)

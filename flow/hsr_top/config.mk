@@ -86,6 +86,11 @@ export SETUP_SLACK_MARGIN     = 0
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_global_route.tcl
 
+# DETAILED ROUTE
+# At 6 threads the router's passes took 40, 42, 23 and 12 minutes and left 12,747, 1,361, 860 and 81 violations
+# (top-route-3), so the route is bounded at its first three passes.
+export DETAILED_ROUTE_END_ITERATION = 3
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/layer_rc.tcl
 

@@ -81,11 +81,19 @@ is signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP
 | `make model` | both Murphi models, each within five minutes (outside CI) |
 | `make vectors` | writes `tests/cases` from the model |
 | `make -C flow BLOCK=hsr_part synth floorplan place cts route final` | one level's flow, stage by stage, into `build/hsr_part` |
+| `make -C flow BLOCK=hsr_part grt` | the partition's global route alone (an own stage that lets overflow stand and reports it), to judge a database before `detail-route` |
+| `make -C flow BLOCK=hsr_part views` | the partition's hand-off views from its final database: LEF, netlist, and Liberty at SS, TT and FF, each corner in a session of its own |
 | `make signoff` | every level to GDS, then the sign-off command on both levels and the own scripts |
 | `make check-bad-scripts` | each own script fed a bad input, which it must fail on |
 
 `build/` is made by the flow. `make ci` takes about 30 minutes on 15 cores. Runs repeat at a fixed thread count (`FLOW_JOBS`, default 8, and `JOBS` for the sign-off
 command).
+
+## RTL freeze
+
+The RTL is frozen at commit `1c51c7e` (the last commit that changed `rtl/`). Coverage of lines and branches runs in
+CI at both levels against 90%, with each exclusion and each surviving mutant explained in the specification. A later
+RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 ## Closed and open
 
