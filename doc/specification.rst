@@ -426,7 +426,7 @@ on the other is about 30 ps.
 =============================================================  ====================================
 budget                                                         value
 =============================================================  ====================================
-published partition latency, pin to sinks (estimate)           246 ps SS, 157 ps FF, within 10 ps
+published partition latency, pin to sinks (routed, mean)       255 ps SS, 161 ps FF, within 10 ps
 sink spread inside a partition, flops and SRAM clock pins      at most 35 ps, with the SRAM offset
 spread of arrival at the six partition clock pins              at most 15 ps
 spread of the top's own sinks around their target              at most 10 ps
@@ -443,7 +443,14 @@ corners (run part-cts-06). That gives a mean latency from the clock pin of 246 p
 table publishes as an estimate until the partition is routed, and a spread of 55 ps at SS and 34 ps at FF. The SS
 spread still misses its budget, from about 70 sinks on a few leaf nets. The top's trunks are built by hand to one tap
 a column, and its own registers are delayed to the partition pin arrival plus the published latency (run top-grt-4,
-with views of the tree database of run part-cts-05). The ring clock has its own smaller trunk of the same layout, and
+with views of the tree database of run part-cts-05).
+
+The first routed partition (run part-route-03) gives a mean latency from the clock pin of 255.4 ps at SS and 161.3 ps
+at FF over 7,035 sinks, read by ``scripts/clock_report.tcl`` on sign-off's extraction, and the table now publishes
+these. Its sinks spread over 186 to 387 ps at SS (200.7 ps) and 123 to 293 ps at FF (170.3 ps), far outside the
+10 ps tolerance and the 35 ps budget, because clock nets that pass the overflowing band edge over the depth channel
+were routed the long way round. The published figure therefore stands only as a mean until the partition routes
+without overflow. The ring clock has its own smaller trunk of the same layout, and
 ring paths between partitions are closed for hold at both corners.
 
 Partition port budgets

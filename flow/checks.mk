@@ -18,7 +18,9 @@ CHECK_CORNERS      ?= slow fast
 CHECK_MODES        ?= func shift
 CHECK_TIMEOUT      ?= 7200
 
-check_spef = $(if $(filter spef,$(CHECK_PARASITICS)),$(CHECK_SIGNOFF)/$(1)/parasitics/$(2).spef)
+# Sign-off names its extractions by corner, SS.spef and FF.spef; each loop sets spef_corner from its corner.
+check_spef = $(if $(filter spef,$(CHECK_PARASITICS)),$(CHECK_SIGNOFF)/$(1)/parasitics/$$spef_corner.spef)
+spef_corner = spef_corner=$$(echo $$corner | sed 's/^slow$$/SS/; s/^fast$$/FF/');
 
 .PHONY: own-scripts check-xprop check-xprop-netlist check-scan check-scan-part check-scan-top check-clocks check-clocks-part \
         check-clocks-top check-targets check-flat check-bad-scripts
@@ -51,7 +53,7 @@ check-clocks: check-clocks-part check-clocks-top
 check-clocks-part:
 	mkdir -p $(CHECK_OUT)
 	for corner in $(CHECK_CORNERS); do \
-	  FLOW_HOME=$(CHECK_FLOW_HOME) CLOCK_ODB=$(CHECK_PART_ODB) CLOCK_SDC=flow/hsr_part/hsr_part.sdc \
+	  $(spef_corner) FLOW_HOME=$(CHECK_FLOW_HOME) CLOCK_ODB=$(CHECK_PART_ODB) CLOCK_SDC=flow/hsr_part/hsr_part.sdc \
 	  CLOCK_CORNER=$$corner CLOCK_SPEF=$(call check_spef,hsr_part,$$corner) \
 	  CLOCK_REPORT=$(CHECK_OUT)/clock_hsr_part_$$corner.rpt \
 	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/clock_report.tcl > $(CHECK_OUT)/clock_hsr_part_$$corner.log 2>&1 || \
@@ -61,7 +63,7 @@ check-clocks-part:
 
 check-clocks-top: check-clocks-part
 	for corner in $(CHECK_CORNERS); do \
-	  FLOW_HOME=$(CHECK_FLOW_HOME) CLOCK_ODB=$(CHECK_TOP_ODB) CLOCK_SDC=flow/hsr_top/hsr_top.sdc \
+	  $(spef_corner) FLOW_HOME=$(CHECK_FLOW_HOME) CLOCK_ODB=$(CHECK_TOP_ODB) CLOCK_SDC=flow/hsr_top/hsr_top.sdc \
 	  CLOCK_CORNER=$$corner CLOCK_SPEF=$(call check_spef,hsr_top,$$corner) \
 	  CLOCK_PART_LIB=$(CHECK_PART_VIEWS)/hsr_part_$$corner.lib \
 	  CLOCK_PART_REPORT=$(CHECK_OUT)/clock_hsr_part_$$corner.rpt CLOCK_REPORT=$(CHECK_OUT)/clock_hsr_top_$$corner.rpt \
@@ -81,10 +83,10 @@ check-flat:
 	mkdir -p $(CHECK_OUT)
 	for corner in $(CHECK_CORNERS); do \
 	  for mode in $(CHECK_MODES); do \
-	    FLOW_HOME=$(CHECK_FLOW_HOME) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	    $(spef_corner) FLOW_HOME=$(CHECK_FLOW_HOME) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	    FLAT_TOP_NETLIST=$(CHECK_SIGNOFF)/hsr_top/layout/final.v FLAT_PART_NETLIST=$(CHECK_SIGNOFF)/hsr_part/layout/final.v \
-	    FLAT_TOP_SPEF=$(CHECK_SIGNOFF)/hsr_top/parasitics/$$corner.spef \
-	    FLAT_PART_SPEF=$(CHECK_SIGNOFF)/hsr_part/parasitics/$$corner.spef \
+	    FLAT_TOP_SPEF=$(CHECK_SIGNOFF)/hsr_top/parasitics/$$spef_corner.spef \
+	    FLAT_PART_SPEF=$(CHECK_SIGNOFF)/hsr_part/parasitics/$$spef_corner.spef \
 	    FLAT_REPORT=$(CHECK_OUT)/flat_$${corner}_$$mode.rpt \
 	    timeout $(CHECK_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl > $(CHECK_OUT)/flat_$${corner}_$$mode.log 2>&1 || \
 	    { tail -3 $(CHECK_OUT)/flat_$${corner}_$$mode.log; exit 1; }; \
