@@ -12,15 +12,26 @@ The top after placement (412 x 280 um, placement density): two rows of three par
 every partition pin faces the spine, which holds the top logic between them.
 
 **Status: not signed off.** The RTL and its testbench pass, with mutants, coverage and the eight-cycle kill-mask
-check at both levels. The partition has a balanced clock tree, and the top has its own clock trunks, a balanced tree
-and a global route without overflow. The partition's global route overflows on the current RTL, so neither level is
-routed, there is no GDS, and the full sign-off run has not been made. Every open item stands in `signoff/pending`.
+check at both levels, and the RTL is frozen. The partition is routed to a first GDS, and the sign-off command has
+run on it in full (part-signoff-1): function, logic and most layout checks pass, while slack, electrical, clocks,
+routing, DRC, LVS and IR fail with the figures in `signoff/pending`. Its global route keeps an overflow of 1,449
+over the depth channel's mouth, where 95% of the 16,282 router violations lie, and the wire's detours there cost
+510 ps of setup and 114 ps of hold. The top has its own clock trunks, a balanced tree and a global route without
+overflow; its detailed route is under way on the partition's final views. Every open item stands in
+`signoff/pending`.
+
+![hsr_part routed](doc/images/hsr_part_routed.png)
+
+The routed partition (123.66 x 120.42 um, part-route-03), from the flow's final report: the band along the spine
+edge at the top, the six register-file columns below it, and the router's remaining violations as white crosses
+over the depth channel's mouth.
 
 ## Targets
 
 Figures come from the runs named, all on the RTL of commit `1c51c7e`. Runs are listed in `runs/runs.csv` with a
-record of each in `runs/`. Every layout figure rests on placement or global-route parasitics and on the typical-only
-register-file view, and every top figure on partition views of a clock-tree database, so all are estimates.
+record of each in `runs/`. The partition's routed figures come from the sign-off command's own extraction
+(part-signoff-1) with the typical-only register-file view; the top's figures rest on global-route parasitics and on
+partition views of a clock-tree database, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,18 +44,20 @@ register-file view, and every top figure on partition views of a clock-tree data
 | partition cells at synthesis | plan 20,000, ceiling 40,000 | 28,164 | part-synth-02 |
 | top cells at synthesis (six partitions) | plan 12,000, ceiling 24,000 | 20,956 | top-synth-3 |
 | unit cells | about 172,000 | about 190,000 at six partitions | part-synth-02, top-synth-3 |
-| partition WNS at SS | within 50 ps of 1.0 ns | -12.6 ps placed, +1.0 ps after the tree | part-place-15, part-cts-07 |
+| partition WNS at SS | within 50 ps of 1.0 ns | -12.6 ps placed, +1.0 ps after the tree, **-510.2 ps routed** (hold -113.6 ps at FF) | part-place-15, part-cts-07, part-signoff-1 |
 | top WNS at SS | within 50 ps of 1.0 ns | -10.5 ps at global route | top-grt-4 |
-| global-route overflow | 0 | partition 2,899, **not met**; top 0 | part-grt-06, top-grt-4 |
+| global-route overflow | 0 | partition 1,449, **not met**; top 0 | part-grt-08, top-grt-5 |
+| routing violations | 0 | partition 16,282 after three passes, **not met** | part-route-03 |
+| DRC and LVS on the GDS | clean | partition 1,505 deck markers and 120 shorts, **not met** | part-signoff-1 |
 | setup and hold flat, with parasitics | met | **not run** (no routed layout) | |
-| partition sink spread at SS | 35 ps (plan) | 54.6 ps (34.0 ps at FF), **not met** | part-cts-06 |
-| partition latency, pin to sinks | published with 10 ps tolerance | 246 ps SS, 157 ps FF (estimate) | part-cts-06 |
+| partition sink spread at SS | 35 ps (plan) | 200.7 ps routed (170.3 ps at FF), **not met**; 54.6 ps after the tree | part-route-03 (clock report), part-cts-06 |
+| partition latency, pin to sinks | published with 10 ps tolerance | 255.4 ps SS, 161.3 ps FF mean, routed; tolerance **not met** | part-route-03 (clock report) |
 | partition clock pin arrival spread | 15 ps (plan) | 8.5 ps | top-grt-4 |
 | clock insertion to any flop or SRAM pin | at most 600 ps | about 533 ps | top-grt-4 with part-cts-06 |
 | skew across partitions and top | at most 100 ps | **not measured** | |
 | hold buffers | under 10% of cell area | partition 3.88%, top 10.1% (**not met**) | part-grt-06, top-grt-4 |
 | SLVT cells | at most 35% | partition 14.4% | part-cts-06 |
-| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | **not run**; bumps 45 um apart, estimated 1.6% at the top | |
+| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | partition 1.06% VDD, 0.91% VSS (**over its 0.5% share**); top not run | part-signoff-1 |
 | channels between partitions | at most 12 um | 9.99 um | top-place-12 |
 
 `PARTITIONS` is 6 because six copies come nearest 172,000 cells (seven give about 215,000 and eight about 243,000).
@@ -108,30 +121,36 @@ Closed:
 - Both Murphi models pass. The message model found a deadlock between the ports, which the interface now rules out.
 - Partition floorplan with a 50 um band and the register-file pins on the M4 tracks; the own floorplan checks pass
   on both levels and fail on their bad inputs.
-- Partition clock tree with cloned clock gates and delay set from timed arrivals (spread from 144 to 55 ps at SS).
+- Partition clock tree with cloned clock gates and delay set from timed arrivals (spread from 144 to 55 ps at SS
+  after the tree).
+- The partition routed to a first GDS with its hand-off views (LEF, netlist, Liberty at SS, TT and FF, each corner
+  in a session of its own), and a full sign-off run on it, in which function, logic, placement, macros, grid,
+  antenna, power, corners, parasitics, constraints and exceptions pass (part-signoff-1).
 - Top clock trunks for `clk` and `ring_clk` built by hand, and the top's registers balanced to the partition pins'
   arrival plus the partition latency; the top's power grid to M9 with sign-off's sources under the bumps.
-- Scan chains stitched by location at both levels and flushed in simulation; no control output unknown after reset
-  in Icarus, on the RTL and both synthesized netlists.
+- Scan chains stitched by location at both levels and flushed in simulation, the partition's again on its routed
+  netlist (7,011 and 71 flops); no control output unknown after reset in Icarus, on the RTL and both synthesized
+  netlists.
+- RTL frozen at `1c51c7e`, with coverage in CI.
 
 Open (each with its figure in `signoff/pending`):
 
 - Throughput at six partitions (1.9095 against 1.95).
-- Partition routing. With the issue register ahead of the register files, global routing after the tree overflowed
-  (7,673, part-grt-05), because the issue stage's buses stayed in the band and spilled over the depth and tag
-  columns. With the issue depths placed in the depth channel it still overflows (2,899, part-grt-06), mostly where
-  `write_depths` runs over the depth and tag columns to band buffers pushed east. The previous RTL routed globally
-  without overflow, and its detailed route reached the end of its first pass with 23,971 violations before it was
-  stopped (part-route-02).
-- Partition sink spread (55 ps against 35 ps) and the top's hold buffers (10.1% against 10%). Scan chains are now
-  stitched again along the partition's built tree, which took its hold buffers from 7,260 to 2,866; the flush has
-  not been run on the restitched chains.
-- Top detailed routing (top-route-2 stopped in its second pass with 12,881 markers after the first, mostly on M2
-  and M3).
-- Detailed routing, GDS, hand-off views and the full sign-off run of both levels; flat timing, the per-position clock
-  report and IR drop, whose scripts are written and wait for routed data. The ECO stage (`make -C flow eco`) is
-  written and has not run.
-- The RTL is not frozen, because the partition may need its issue register moved into the depth test for routing.
+- Partition routing. The first routed partition (part-route-03) keeps the global route's overflow of 1,449
+  (part-grt-08) and 16,282 router violations after three passes, 95% of them in the band over the depth channel's
+  mouth, where the placement packs the input stage, the depth selects and the crossing buffers at 87 to 98% cell
+  density while the band's west end stays almost empty. Sign-off finds 3,811 shorts, 1,505 DRC markers and 120 LVS
+  shorts there (part-signoff-1). The next placement should spread that part of the band and repair at global-route
+  parasitics before the detailed route; the stock global-route stage cannot go on with overflow, so the partition
+  uses its own stage (`flow/common/global_route_congested.tcl`), which does not repair.
+- Partition timing and clock: setup -510 ps and hold -114 ps routed, slew over its limit on 1,194 pins, and a sink
+  spread of 201 ps, because clock and data nets were routed round the overflow. The ECO stage
+  (`make -C flow eco`) is written and has not run: a repair on this wire would not stand.
+- The top's hold buffers (10.1% against 10% at top-grt-4).
+- Top detailed routing: top-route-3 reached 30 violations after six passes and was stopped by mistake before it
+  wrote its database; the route, bounded at three passes, runs again from the same global route.
+- Top GDS, the top's sign-off run, flat timing over both levels, the per-position clock report and the top's IR
+  drop, whose scripts are written and wait for the routed top.
 
 The own scripts are in `scripts/` and `flow/checks.mk`; `make check-bad-scripts` feeds each a bad input, and all 15
 cases fail as they must.
