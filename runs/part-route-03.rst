@@ -2,8 +2,8 @@ part-route-03: the partition's first routed layout and GDS
 ==========================================================
 
 The global route of part-grt-08 (overflow 1,449 left) went on to detailed routing, fill and the final stage in
-``build/hsr_part``: ``make -C flow BLOCK=hsr_part NUM_CORES=9 detail-route`` with the router bounded at three passes
-(``DETAILED_ROUTE_END_ITERATION = 3``), then ``make -C flow BLOCK=hsr_part NUM_CORES=8 final``. This is the first
+``build/hsr_part``: ``make -C flow BLOCK=hsr_part NUM_CORES=9 detail-route`` with the router bounded at four passes
+(``DETAILED_ROUTE_END_ITERATION = 3``, which ends after pass 3), then ``make -C flow BLOCK=hsr_part NUM_CORES=8 final``. This is the first
 GDS of the partition. It is not clean.
 
 Detailed route
@@ -11,9 +11,9 @@ Detailed route
 
 .. code-block:: text
 
-   pass         0        1        2
-   violations   35,771   20,272   16,282
-   minutes      11.6     12.0     22.8          (58 minutes with pin access, 9 threads, 10.4 GB peak)
+   pass         0        1        2        3
+   violations   35,771   20,006   20,272   16,282
+   minutes      11.6     12.0     11.6     22.8   (58 minutes with pin access, 9 threads, 10.4 GB peak)
 
 Of the 16,282 violations left (``5_route_drc.rpt``), by kind: 7,174 end-of-line keep-out, 4,294 shorts, 1,583
 end-of-line spacing, 1,537 metal spacing, 1,348 cut spacing, 292 cut shorts. By layer: M4 5,361, M3 4,611,

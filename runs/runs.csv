@@ -62,9 +62,9 @@ part-place-16,hsr_part,place,-132.8,-1163.2,,,,,,pocket over the third depth col
 part-cts-08,hsr_part,cts,0.1,0.0,10.0,,,,,tree of part-place-16; balance target 289 ps; 2099 hold buffers; scan flush of this database passes (runs/part-grt-07.rst)
 part-grt-07,hsr_part,global route (stopped),,,,25472,,,,part-cts-08 with layer adjustments M2 0.35 M3 0.20 M4 0.10 M5 0.10; summed overflow 27255/24849/25472 after 5/10/15 extra iterations; stopped (runs/part-grt-07.rst)
 part-grt-08,hsr_part,global route,-507.2,-233267.2,-104.0,1449,,,,committed placement (as part-place-15 and part-cts-07) with the new layer adjustments and -allow_congestion; 491 mm of wire; overflow left over the committed-tag columns; band-buffer settling gave 1601 after 20 iterations and was not adopted; no repair at global route; register and SRAM clocks detoured through the overflow (runs/part-grt-08.rst)
-part-route-03,hsr_part,route and final,-510.2,-305958.6,-113.6,1449,16282,8347,36296,detailed route of part-grt-08 bounded at three passes (35771/20272/16282 violations; 58 min at 9 threads); 95% of violations in the band over the depth channel; first GDS; timing from the flow's extraction (runs/part-route-03.rst)
+part-route-03,hsr_part,route and final,-510.2,-305958.6,-113.6,1449,16282,8347,36296,detailed route of part-grt-08 bounded at four passes (35771/20006/20272/16282 violations; 58 min at 9 threads); 95% of violations in the band over the depth channel; first GDS; timing from the flow's extraction (runs/part-route-03.rst)
 top-place-14,hsr_top,place,,,,,,,,committed flow from a clean build on views of the partition's placed database (runs/top-route-3.rst)
 top-cts-6,hsr_top,cts,-104.5,,10.0,,,,,trunk and balance on views of part-cts-08 (latest partition flop 289 ps): clk pins 243.3-248.7 ps; own sinks 472.9-505.4 ps against 489.5 ps; 5445 hold buffers; worst gen_part[4].u_part/scan_en (runs/top-route-3.rst)
 top-grt-5,hsr_top,global route,-159.4,,10.0,0,,,,0 overflow; 515 mm of wire; 150 more hold buffers; worst the scan_en input of partition 4 (runs/top-route-3.rst)
-top-route-3,hsr_top,detailed route (stopped),-159.4,,10.0,0,30,,,detailed route of top-grt-5 at 6 threads bounded at 20 passes: 12747/1361/860/81/30/30 violations after passes 0-5; stopped by mistake; route bounded at three passes since (runs/top-route-3.rst)
+top-route-3,hsr_top,detailed route (stopped),-159.4,,10.0,0,30,,,detailed route of top-grt-5 at 6 threads bounded at 20 passes: 12747/1361/860/81/30/30 violations after passes 0-5; stopped by mistake; route bounded at four passes since (runs/top-route-3.rst)
 part-signoff-1,hsr_part,sign-off,-510.2,,-113.6,1449,16286,5383,34157,signoff run on part-route-03: FAIL before the pending list was brought up to date; 15 checks pass that waited for routing; slack electrical clocks routing drc lvs ir record fail with figures (runs/part-signoff-1.rst)

@@ -26,5 +26,5 @@ Detailed route, 6 threads, iterations bounded at 20:
 
 The run was then stopped by mistake during its stubborn-tile passes, with 30 violations left, together with a
 partition run that was being restarted; its database was not written. Since the passes after the third gained
-little, the top's route is now bounded at three passes (``DETAILED_ROUTE_END_ITERATION = 3``) and was started
+little, the top's route is now bounded at four passes, passes 0 to 3 (``DETAILED_ROUTE_END_ITERATION = 3``) and was started
 again from the same global route.

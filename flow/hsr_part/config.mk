@@ -136,6 +136,6 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
 
 # DETAILED ROUTE
 # The router's first pass took an hour at 8 threads (part-route-02), so the
-# route is bounded at its first three passes; violations left are listed as
-# misses.
+# route is bounded at its first four passes (passes 0 to 3); violations left
+# are listed as misses.
 export DETAILED_ROUTE_END_ITERATION = 3

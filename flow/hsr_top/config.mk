@@ -88,7 +88,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_global_route.tcl
 
 # DETAILED ROUTE
 # At 6 threads the router's passes took 40, 42, 23 and 12 minutes and left 12,747, 1,361, 860 and 81 violations
-# (top-route-3), so the route is bounded at its first three passes.
+# (top-route-3), so the route is bounded at its first four passes (passes 0 to 3).
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # FINAL REPORT

@@ -47,7 +47,7 @@ partition views of a clock-tree database, so they are estimates.
 | partition WNS at SS | within 50 ps of 1.0 ns | -12.6 ps placed, +1.0 ps after the tree, **-510.2 ps routed** (hold -113.6 ps at FF) | part-place-15, part-cts-07, part-signoff-1 |
 | top WNS at SS | within 50 ps of 1.0 ns | -10.5 ps at global route | top-grt-4 |
 | global-route overflow | 0 | partition 1,449, **not met**; top 0 | part-grt-08, top-grt-5 |
-| routing violations | 0 | partition 16,282 after three passes, **not met** | part-route-03 |
+| routing violations | 0 | partition 16,282 after four passes, **not met** | part-route-03 |
 | DRC and LVS on the GDS | clean | partition 1,505 deck markers and 120 shorts, **not met** | part-signoff-1 |
 | setup and hold flat, with parasitics | met | **not run** (no routed layout) | |
 | partition sink spread at SS | 35 ps (plan) | 200.7 ps routed (170.3 ps at FF), **not met**; 54.6 ps after the tree | part-route-03 (clock report), part-cts-06 |
@@ -137,7 +137,7 @@ Open (each with its figure in `signoff/pending`):
 
 - Throughput at six partitions (1.9095 against 1.95).
 - Partition routing. The first routed partition (part-route-03) keeps the global route's overflow of 1,449
-  (part-grt-08) and 16,282 router violations after three passes, 95% of them in the band over the depth channel's
+  (part-grt-08) and 16,282 router violations after four passes, 95% of them in the band over the depth channel's
   mouth, where the placement packs the input stage, the depth selects and the crossing buffers at 87 to 98% cell
   density while the band's west end stays almost empty. Sign-off finds 3,811 shorts, 1,505 DRC markers and 120 LVS
   shorts there (part-signoff-1). The next placement should spread that part of the band and repair at global-route
@@ -148,7 +148,7 @@ Open (each with its figure in `signoff/pending`):
   (`make -C flow eco`) is written and has not run: a repair on this wire would not stand.
 - The top's hold buffers (10.1% against 10% at top-grt-4).
 - Top detailed routing: top-route-3 reached 30 violations after six passes and was stopped by mistake before it
-  wrote its database; the route, bounded at three passes, runs again from the same global route.
+  wrote its database; the route, bounded at four passes, runs again from the same global route.
 - Top GDS, the top's sign-off run, flat timing over both levels, the per-position clock report and the top's IR
   drop, whose scripts are written and wait for the routed top.
 
