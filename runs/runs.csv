@@ -68,3 +68,4 @@ top-cts-6,hsr_top,cts,-104.5,,10.0,,,,,trunk and balance on views of part-cts-08
 top-grt-5,hsr_top,global route,-159.4,,10.0,0,,,,0 overflow; 515 mm of wire; 150 more hold buffers; worst the scan_en input of partition 4 (runs/top-route-3.rst)
 top-route-3,hsr_top,detailed route (stopped),-159.4,,10.0,0,30,,,detailed route of top-grt-5 at 6 threads bounded at 20 passes: 12747/1361/860/81/30/30 violations after passes 0-5; stopped by mistake; route bounded at four passes since (runs/top-route-3.rst)
 part-signoff-1,hsr_part,sign-off,-510.2,,-113.6,1449,16286,5383,34157,signoff run on part-route-03: FAIL before the pending list was brought up to date; 15 checks pass that waited for routing; slack electrical clocks routing drc lvs ir record fail with figures (runs/part-signoff-1.rst)
+top-route-4,hsr_top,detailed route,,,,0,81,,,detailed route of top-grt-5 bounded at four passes: 12747/1361/860/81 violations in 113 min at 6 threads (runs/top-route-3.rst)

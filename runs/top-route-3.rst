@@ -28,3 +28,18 @@ The run was then stopped by mistake during its stubborn-tile passes, with 30 vio
 partition run that was being restarted; its database was not written. Since the passes after the third gained
 little, the top's route is now bounded at four passes, passes 0 to 3 (``DETAILED_ROUTE_END_ITERATION = 3``) and was started
 again from the same global route.
+
+top-route-4: the same global route, bounded at four passes
+----------------------------------------------------------
+
+``make -C flow BLOCK=hsr_top NUM_CORES=6 detail-route`` from the global route above, with
+``DETAILED_ROUTE_END_ITERATION = 3``. The passes repeated those of the stopped run exactly:
+
+.. code-block:: text
+
+   pass        0        1      2     3
+   violations  12,747   1,361  860   81
+   minutes     35.8     41.3   23.6  12.3      (113 minutes with pin access, 6 threads, 11.5 GB peak)
+
+The 81 left are 43 metal-spacing, 33 recheck, 4 end-of-line keep-out and 1 end-of-line spacing markers, on M3 (62),
+M2 (15) and M4 (4). The final stage then ran on the partition's final views and GDS (part-route-03).

@@ -98,3 +98,5 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/layer_rc.tcl
 # The partition's own layout is merged into the top's.
 HSR_PART_GDS ?= build/hsr_part/results/asap7/hsr_part/base/6_final.gds
 export ADDITIONAL_GDS = $(HSR_PART_GDS)
+# The partition's register files have no layout of their own, and the merge stops on an empty cell without this.
+export GDS_ALLOW_EMPTY = fake.*
