@@ -69,3 +69,4 @@ top-grt-5,hsr_top,global route,-159.4,,10.0,0,,,,0 overflow; 515 mm of wire; 150
 top-route-3,hsr_top,detailed route (stopped),-159.4,,10.0,0,30,,,detailed route of top-grt-5 at 6 threads bounded at 20 passes: 12747/1361/860/81/30/30 violations after passes 0-5; stopped by mistake; route bounded at four passes since (runs/top-route-3.rst)
 part-signoff-1,hsr_part,sign-off,-510.2,,-113.6,1449,16286,5383,34157,signoff run on part-route-03: FAIL before the pending list was brought up to date; 15 checks pass that waited for routing; slack electrical clocks routing drc lvs ir record fail with figures (runs/part-signoff-1.rst)
 top-route-4,hsr_top,detailed route,,,,0,81,,,detailed route of top-grt-5 bounded at four passes: 12747/1361/860/81 violations in 113 min at 6 threads (runs/top-route-3.rst)
+flat-1,both,flat timing,-507.7,-1796709.4,-378.2,,,,,flat timing and clock report on part-route-03 and top-route-4 (top with the flow's own extraction): boundary input hold -59.1 ps at FF; insertion 652.0 ps at SS; skew 249.3 ps with derates; flat_timing.tcl now takes the worst over all path groups (runs/flat-1.rst)

@@ -104,12 +104,17 @@ proc emit {line} {
 }
 emit "flat_timing corner $corner mode $mode partitions [dict size $positions] parasitics [expr {$with_parasitics ? "spef" : "none"}]"
 
+# The worst path of each path group comes back, so the least slack among them is taken.
 proc slack {kind args} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args]
   if {![llength $paths]} {
     return none
   }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [format %.1f $worst]
 }
 
 proc total_negative {kind} {
