@@ -16,9 +16,10 @@ check at both levels, and the RTL is frozen. The partition is routed to a first 
 run on it in full (part-signoff-1): function, logic and most layout checks pass, while slack, electrical, clocks,
 routing, DRC, LVS and IR fail with the figures in `signoff/pending`. Its global route keeps an overflow of 1,449
 over the depth channel's mouth, where 95% of the 16,282 router violations lie, and the wire's detours there cost
-510 ps of setup and 114 ps of hold. The top has its own clock trunks, a balanced tree and a global route without
-overflow; its detailed route is under way on the partition's final views. Every open item stands in
-`signoff/pending`.
+510 ps of setup and 114 ps of hold. The top has its own clock trunks, a balanced tree, a global route without
+overflow and a detailed route with 81 violations left, and its GDS holds the six partitions' layout; its first
+full sign-off run did not end this session (top-signoff-1). Flat timing and the clock report have run on both
+routed levels (flat-1). Every open item stands in `signoff/pending`.
 
 ![hsr_part routed](doc/images/hsr_part_routed.png)
 
@@ -45,19 +46,19 @@ partition views of a clock-tree database, so they are estimates.
 | top cells at synthesis (six partitions) | plan 12,000, ceiling 24,000 | 20,956 | top-synth-3 |
 | unit cells | about 172,000 | about 190,000 at six partitions | part-synth-02, top-synth-3 |
 | partition WNS at SS | within 50 ps of 1.0 ns | -12.6 ps placed, +1.0 ps after the tree, **-510.2 ps routed** (hold -113.6 ps at FF) | part-place-15, part-cts-07, part-signoff-1 |
-| top WNS at SS | within 50 ps of 1.0 ns | -10.5 ps at global route | top-grt-4 |
+| top WNS at SS | within 50 ps of 1.0 ns | -58.4 ps routed on the flow's extraction; sign-off's slack check passes on the partition's views | top-route-4, top-signoff-1 |
 | global-route overflow | 0 | partition 1,449, **not met**; top 0 | part-grt-08, top-grt-5 |
 | routing violations | 0 | partition 16,282 after four passes, **not met** | part-route-03 |
 | DRC and LVS on the GDS | clean | partition 1,505 deck markers and 120 shorts, **not met** | part-signoff-1 |
-| setup and hold flat, with parasitics | met | **not run** (no routed layout) | |
+| setup and hold flat, with parasitics | met | setup -507.7 ps, hold -378.2 ps at SS; partition inputs miss hold at FF by up to 59.1 ps, **not met** | flat-1 |
 | partition sink spread at SS | 35 ps (plan) | 200.7 ps routed (170.3 ps at FF), **not met**; 54.6 ps after the tree | part-route-03 (clock report), part-cts-06 |
 | partition latency, pin to sinks | published with 10 ps tolerance | 255.4 ps SS, 161.3 ps FF mean, routed; tolerance **not met** | part-route-03 (clock report) |
-| partition clock pin arrival spread | 15 ps (plan) | 8.5 ps | top-grt-4 |
-| clock insertion to any flop or SRAM pin | at most 600 ps | about 533 ps | top-grt-4 with part-cts-06 |
-| skew across partitions and top | at most 100 ps | **not measured** | |
+| partition clock pin arrival spread | 15 ps (plan) | 5.3 ps (240.5 to 245.8 ps at SS) | flat-1 |
+| clock insertion to any flop or SRAM pin | at most 600 ps | 652.0 ps at SS, **not met** (460.4 ps at FF) | flat-1 |
+| skew across partitions and top | at most 100 ps | 249.3 ps at SS with derates, **not met** | flat-1 |
 | hold buffers | under 10% of cell area | partition 3.88%, top 10.1% (**not met**) | part-grt-06, top-grt-4 |
 | SLVT cells | at most 35% | partition 14.4% | part-cts-06 |
-| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | partition 1.06% VDD, 0.91% VSS (**over its 0.5% share**); top not run | part-signoff-1 |
+| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | partition 1.06% VDD, 0.91% VSS (**over its 0.5% share**); top 1.93% by the flow's own analysis, not yet by sign-off | part-signoff-1, top-route-4 |
 | channels between partitions | at most 12 um | 9.99 um | top-place-12 |
 
 `PARTITIONS` is 6 because six copies come nearest 172,000 cells (seven give about 215,000 and eight about 243,000).
@@ -147,10 +148,12 @@ Open (each with its figure in `signoff/pending`):
   spread of 201 ps, because clock and data nets were routed round the overflow. The ECO stage
   (`make -C flow eco`) is written and has not run: a repair on this wire would not stand.
 - The top's hold buffers (10.1% against 10% at top-grt-4).
-- Top detailed routing: top-route-3 reached 30 violations after six passes and was stopped by mistake before it
-  wrote its database; the route, bounded at four passes, runs again from the same global route.
-- Top GDS, the top's sign-off run, flat timing over both levels, the per-position clock report and the top's IR
-  drop, whose scripts are written and wait for the routed top.
+- Top routing: 81 router violations after four passes (top-route-4), and the top was placed and routed on the
+  partition's clock-tree LEF, which sign-off finds differs from the final one.
+- The top's sign-off run: its first full run (top-signoff-1) had not ended when the session closed; the checks it
+  finished are in `signoff/pending` with their figures, and the rest wait for a run that ends.
+- Clock skew and insertion across the levels (249.3 ps and 652.0 ps at SS, flat-1), and the partition inputs' hold
+  at FF in flat timing, all from the routed partition's 200 ps sink spread.
 
 The own scripts are in `scripts/` and `flow/checks.mk`; `make check-bad-scripts` feeds each a bad input, and all 15
 cases fail as they must.
