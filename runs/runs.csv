@@ -70,3 +70,4 @@ top-route-3,hsr_top,detailed route (stopped),-159.4,,10.0,0,30,,,detailed route 
 part-signoff-1,hsr_part,sign-off,-510.2,,-113.6,1449,16286,5383,34157,signoff run on part-route-03: FAIL before the pending list was brought up to date; 15 checks pass that waited for routing; slack electrical clocks routing drc lvs ir record fail with figures (runs/part-signoff-1.rst)
 top-route-4,hsr_top,detailed route,,,,0,81,,,detailed route of top-grt-5 bounded at four passes: 12747/1361/860/81 violations in 113 min at 6 threads (runs/top-route-3.rst)
 flat-1,both,flat timing,-507.7,-1796709.4,-378.2,,,,,flat timing and clock report on part-route-03 and top-route-4 (top with the flow's own extraction): boundary input hold -59.1 ps at FF; insertion 652.0 ps at SS; skew 249.3 ps with derates; flat_timing.tcl now takes the worst over all path groups (runs/flat-1.rst)
+top-signoff-1,hsr_top,sign-off (stopped),,,,0,81,,,signoff run on top-route-4 stopped after 26 min before drc and mutants; slack passes; equiv and gatesim fail on gen_part[0] ring_in_data[12]; LVS 19 shorts 768 opens; 9 rows that waited for routing removed (runs/top-signoff-1.rst)

@@ -150,8 +150,10 @@ Open (each with its figure in `signoff/pending`):
 - The top's hold buffers (10.1% against 10% at top-grt-4).
 - Top routing: 81 router violations after four passes (top-route-4), and the top was placed and routed on the
   partition's clock-tree LEF, which sign-off finds differs from the final one.
-- The top's sign-off run: its first full run (top-signoff-1) had not ended when the session closed; the checks it
-  finished are in `signoff/pending` with their figures, and the rest wait for a run that ends.
+- The top's sign-off run: its first full run (top-signoff-1) was stopped before its DRC and mutants ended. Slack
+  passes on the partition's views, but the final top netlist differs from synthesis at partition 0's
+  `ring_in_data[12]`, every gate-level bench run fails on a ring header at cycle 228, and LVS finds 19 shorts and
+  768 opens (the partitions' `part_id` pins among them); these and the other misses are in `signoff/pending`.
 - Clock skew and insertion across the levels (249.3 ps and 652.0 ps at SS, flat-1), and the partition inputs' hold
   at FF in flat timing, all from the routed partition's 200 ps sink spread.
 
