@@ -30,3 +30,28 @@ The slack check passes at every corner and mode, with the partition as its Liber
 ``ring_in_data[12]`` of partition 0 and the ring header error in gate simulation point at the same net, and the
 LVS opens at the part_id pins at the final LEF; neither was traced further this session. They are open rows in
 ``signoff/pending``.
+
+Causes traced afterwards
+------------------------
+
+Read from the run's own outputs (``layout/final.v``, ``equiv/points.txt``, ``crossings/crossings.tsv``) and the
+LEFs the top was built with:
+
+- ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir`` and ``structure``: the top's RTL ties ``scan_out[1:0]`` low,
+  and synthesis drove each port through a buffer from a tie cell. The scan stitch took the port off that net only
+  when the driver was the tie itself, so the buffer stayed, on a net that kept the port's name. In the written
+  netlist ``scan_out[1]`` is then driven both by that buffer and, through ``assign scan_out[1] = u_ring_top/_110_``,
+  by the ring chain's last flop ``u_ring_top/node_data[12]``, whose inverted output is ``ring_data[108]``, which is
+  ``ring_in_data[12]`` of partition 0. The buffer fights the flop in simulation, which is the ring header's bit 3
+  at cycle 228. ``flow/common/scan.tcl`` now removes the old net's drivers back through buffers to the tie cell and
+  drives each ``scan_out`` port through a buffer of its own beside the pin (``scan_out_buffer_<chain>``), which
+  also answers the ``port_buffers`` item of ``electrical``.
+- ``lvs`` opens and ``macros``: the partition's pins are placed by the pin placer after each placement, so they
+  followed the cells: 471 of 480 pins of the final partition stood elsewhere than in the clock-tree stage's LEF on
+  which the top was built (``part_id[0]`` at x 45.996 um against 37.644 um). The pins are now frozen in
+  ``flow/hsr_part/pin_placement.tcl`` (written by ``flow/hsr_part/freeze_pins.tcl`` from part-route-03's final
+  database) and read by ``pins.tcl``, and the top is rebuilt on the final views.
+- ``crossings``: once laid out, the ring reset's flop carries the name of the output it drives,
+  ``u_ring_top.part_ring_rst_n``; the synchronizer entry of ``signoff/hsr_top.toml`` now names it as well.
+- ``clocks``: the clock balance put a BUFx2 ahead of a dozen registers for delays over 40 ps; the slow step is now
+  a BUFx4 (``flow/hsr_top/clock_balance.tcl``).

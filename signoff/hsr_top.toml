@@ -127,8 +127,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_top*ring_reset_n", "u_ring_top*setting_toggle", "u_ring_top*snapshot_request"]
-reason = "ring reset, setting toggle and snapshot request, each through a two-flop synchronizer into clk"
+from = ["u_ring_top*ring_reset_n", "u_ring_top.part_ring_rst_n", "u_ring_top*setting_toggle", "u_ring_top*snapshot_request"]
+reason = "ring reset, setting toggle and snapshot request, each through a two-flop synchronizer into clk; the ring reset flop drives the part_ring_rst_n output and is named after it once laid out"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,10 +1,11 @@
 # GLOBAL ROUTE WITH CONGESTION LEFT
-# The stock stage ends with incremental routes (after its repairs and its power
-# recovery) that take no -allow_congestion, so it stops with GRT-0116 wherever
-# overflow is left, even with its repairs skipped. This stage routes once with
-# the block's GLOBAL_ROUTE_ARGS, reports the overflow and timing, and writes the
-# database for the detailed router. Timing repair at global-route parasitics is
-# left to the ECO stage on the routed database.
+# The stock stage's incremental routes (after its repairs and its power
+# recovery) are called without -allow_congestion, so it stops with GRT-0116
+# wherever overflow is left. This stage routes with the block's
+# GLOBAL_ROUTE_ARGS, then repairs design and timing at global-route parasitics
+# as the stock stage does, with -allow_congestion on each incremental route,
+# reports the overflow and timing, and writes the database for the detailed
+# router. Power recovery is left out.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -14,7 +15,31 @@ source_step_tcl PRE GLOBAL_ROUTE
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+puts "global-route timing before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+check_placement -verbose
 estimate_parasitics -global_routing
 puts "global-route timing at the slow corner (setup) and the fast corner (hold)"
 report_worst_slack -max

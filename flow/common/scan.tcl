@@ -217,10 +217,36 @@ proc scan_order {flops band start order} {
   return [concat {*}[scan_serpentine $gate_items $band $start]]
 }
 
+# The RTL ties the scan outputs low. Once the port has left that net, the
+# net and its drivers back to the tie cell go, through any buffers that
+# synthesis put in between, as long as nothing else reads them.
+proc scan_remove_tie {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+    }
+    set driver [$net getFirstOutput]
+    set next NULL
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm A] getNet]
+      } elseif {![string match TIE* $master]} {
+        error "scan.tcl: scan output net [$net getName] is driven by [$inst getName] ($master), not a tie"
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # STITCH
-# A chain runs from scan_in[k] to scan_out[k] in the order above. The RTL
-# ties the scan outputs low, so the tie is taken off first. A chain can be
-# stitched again after the clock tree, and its old last flop keeps its output.
+# A chain runs from scan_in[k] to scan_out[k] in the order above. A chain
+# can be stitched again after the clock tree, and its old last flop keeps its
+# output.
 proc scan_stitch {chain clock band {start north} {order place}} {
   set block [ord::get_db_block]
   set flops [scan_domain $clock SDFH*]
@@ -249,26 +275,39 @@ proc scan_stitch {chain clock band {start north} {order place}} {
     }
   }
 
+  # The port is driven through a buffer of its own beside the pin, as a
+  # block output should be. A chain stitched again only moves its input.
   set out [$block findBTerm "scan_out\[$chain\]"]
-  set tie_net [$out getNet]
-  if {$tie_net ne "NULL"} {
-    $out disconnect
-    set tie_driver [$tie_net getFirstOutput]
-    if {![llength [$tie_net getBTerms]] && ($tie_driver eq "NULL" ||
-        [string match TIE* [[[$tie_driver getInst] getMaster] getName]])} {
-      set loads 0
-      foreach iterm [$tie_net getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-      }
-      if {$loads == 0} {
-        foreach iterm [$tie_net getITerms] {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-        odb::dbNet_destroy $tie_net
-      }
+  set buffer [$block findInst "scan_out_buffer_$chain"]
+  if {$buffer eq "NULL"} {
+    set old_net [$out getNet]
+    if {$old_net ne "NULL"} {
+      $out disconnect
+      scan_remove_tie $old_net
     }
+    set master [[ord::get_db] findMaster $::env(HSR_SCAN_OUT_BUFFER)]
+    if {$master eq "NULL"} {
+      error "scan.tcl: no cell $::env(HSR_SCAN_OUT_BUFFER)"
+    }
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $out connect $port_net
+    set box [[lindex [$out getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
   }
-  $out connect $previous
+  # A database written while the buffer was marked don't-touch keeps the mark,
+  # which would refuse the new connection and any repair of its input net.
+  $buffer setDoNotTouch 0
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $previous
   utl::info FLW 901 "scan: chain $chain on $clock stitched through [llength $ordered] flops in $order order"
   return [llength $ordered]
 }

@@ -63,6 +63,8 @@ export PDN_TCL                = $(BLOCK_DIR)/pdn.tcl
 
 # SCAN
 export HSR_SCAN_CLOCKS       = clk ring_clk
+# Each chain leaves through a buffer of its own beside its scan_out pin.
+export HSR_SCAN_OUT_BUFFER   = BUFx4_ASAP7_75t_L
 export POST_FLOORPLAN_TCL    = $(BLOCK_DIR)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/post_global_place.tcl
 
@@ -129,10 +131,10 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 # real figures; the overflow is judged from the log before detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The stock stage's incremental routes take no -allow_congestion and stop with
-# GRT-0116 on the overflow left, so flow/Makefile routes this block with
-# flow/common/global_route_congested.tcl, which does not repair; the tree
-# stage's repair stands, and the ECO stage mends the routed database.
+# The stock stage calls its incremental routes without -allow_congestion, and
+# they stop with GRT-0116 on the overflow left, so flow/Makefile routes this
+# block with flow/common/global_route_congested.tcl, which repairs as the stock
+# stage does and passes -allow_congestion to every incremental route.
 
 # DETAILED ROUTE
 # The router's first pass took an hour at 8 threads (part-route-02), so the

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 932 "$touched nets of new or resized cells routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 

@@ -12,21 +12,10 @@ proc region {from to} {
   return [format "top:%.3f-%.3f" $from $to]
 }
 
-# CLOCKS
-set_io_pin_constraint -pin_names {clk ring_clk} \
-  -region [region [expr {$middle - $clock_span}] [expr {$middle + $clock_span}]]
-
-# WEST HALF
 set west_pins [get_ports {blk_valid blk_data[*] blk_credit part_id[*] rst_n ring_rst_n
   ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] test_mode scan_en
   scan_in[*] scan_out[*] part_ready tile_done}]
-set_io_pin_constraint -pin_names $west_pins \
-  -region [region [expr {$west + 1}] [expr {$middle - $clock_span - 0.5}]]
-
-# EAST HALF
 set east_pins [get_ports {req_valid req_data[*] req_ready kill_valid kill_data[*]}]
-set_io_pin_constraint -pin_names $east_pins \
-  -region [region [expr {$middle + $clock_span + 0.5}] [expr {$east - 1}]]
 
 # Every signal port must belong to one group, or the placer would put it on any edge.
 set grouped {}
@@ -38,4 +27,31 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getName] ni $grouped} {
     error "pins.tcl: port [$bterm getName] has no side"
   }
+}
+
+# FROZEN PLACES
+# The top is built against the partition's pin places, so once a routed run
+# has fixed them (inside the regions below) they are read back from
+# pin_placement.tcl, written by freeze_pins.tcl, and no longer follow the
+# cells of each new placement. The pin placer then has nothing to place; it
+# aborts on a region whose pins are all placed, so no region is set.
+set frozen [file join [file dirname [info script]] pin_placement.tcl]
+if {[file exists $frozen]} {
+  source $frozen
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "pins.tcl: port [$bterm getName] has no frozen place"
+    }
+  }
+} else {
+  # CLOCKS
+  set_io_pin_constraint -pin_names {clk ring_clk} \
+    -region [region [expr {$middle - $clock_span}] [expr {$middle + $clock_span}]]
+  # WEST HALF
+  set_io_pin_constraint -pin_names $west_pins \
+    -region [region [expr {$west + 1}] [expr {$middle - $clock_span - 0.5}]]
+  # EAST HALF
+  set_io_pin_constraint -pin_names $east_pins \
+    -region [region [expr {$middle + $clock_span + 0.5}] [expr {$east - 1}]]
 }

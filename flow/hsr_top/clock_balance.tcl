@@ -216,7 +216,9 @@ proc balance_clock {clock lib rounds} {
         set residual [expr {abs([dict get $leaf_drivers $best] - [dict get $leaf_drivers $master] - $need)}]
       }
       if {$need > 20} {
-        insert_ahead $loads [expr {$need > 40 ? "BUFx2_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}] ${clock}_leaf_delay
+        # BUFx2 ahead of a dozen registers broke the 60 ps clock slew limit at TT
+        # (86 ps, top-signoff-1), so the slow step is BUFx4 and later rounds add the rest.
+        insert_ahead $loads [expr {$need > 40 ? "BUFx4_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}] ${clock}_leaf_delay
         incr inserted
       } elseif {$need > 8 && $residual > 8} {
         insert_ahead $loads BUFx12f_ASAP7_75t_L ${clock}_leaf_delay

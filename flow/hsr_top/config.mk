@@ -58,6 +58,8 @@ export MAX_ROUTING_LAYER   = M7
 # SCAN
 # Flops become scan flops after the floorplan and are stitched by location after global placement.
 export HSR_SCAN_CLOCKS    = clk ring_clk
+# Each chain leaves through a buffer of its own beside its scan_out pin.
+export HSR_SCAN_OUT_BUFFER   = BUFx4_ASAP7_75t_L
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/post_floorplan.tcl
 
 # PLACEMENT
@@ -82,14 +84,17 @@ export PRE_CTS_TCL            = $(BLOCK_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+# Repair ran on estimated wires, and 88 pins in the stations broke the 320 ps slew limit on sign-off's extraction
+# (0.42 ns at worst, top-signoff-1), so it keeps a fifth in hand.
+export SLEW_MARGIN            = 20
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/pre_global_route.tcl
 
 # DETAILED ROUTE
 # At 6 threads the router's passes took 40, 42, 23 and 12 minutes and left 12,747, 1,361, 860 and 81 violations
-# (top-route-3), so the route is bounded at its first four passes (passes 0 to 3).
-export DETAILED_ROUTE_END_ITERATION = 3
+# (top-route-3), and the 81 left shorts that sign-off's LVS and gate simulation read, so the route runs to pass 6.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/layer_rc.tcl
