@@ -2,10 +2,11 @@
 # The stock stage's incremental routes (after its repairs and its power
 # recovery) are called without -allow_congestion, so it stops with GRT-0116
 # wherever overflow is left. This stage routes with the block's
-# GLOBAL_ROUTE_ARGS, then repairs design and timing at global-route parasitics
-# as the stock stage does, with -allow_congestion on each incremental route,
-# reports the overflow and timing, and writes the database for the detailed
-# router. Power recovery is left out.
+# GLOBAL_ROUTE_ARGS and reports the overflow and timing. Where no overflow is
+# left it repairs design and timing at global-route parasitics as the stock
+# stage does (power recovery left out); where overflow is left, the incremental
+# route after a repair did not end in 45 minutes (part-grt-08), so the repair
+# is left to the ECO stage on the routed database.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -13,7 +14,11 @@ load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set congestion_report $::env(REPORTS_DIR)/congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+# The router writes the report only for overflow left after its iterations.
+set overflow [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -28,19 +33,23 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
+if {$overflow} {
+  utl::warn FLW 950 "overflow left after global route ($congestion_report): no repair at this stage"
+} else {
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+}
 puts "global-route timing at the slow corner (setup) and the fast corner (hold)"
 report_worst_slack -max
 report_tns
