@@ -24,6 +24,12 @@ done
 rm -rf $results
 mkdir -p $results
 cp $source_dir/$stage.odb $results/$stage.odb
+# A routed stage's extraction goes with it: without it the abstract step estimates placement wires, and the views
+# of the first routed partition gave blk_data[177] a hold of 97.6 ps at FF and a longest clock-tree path of 172 ps,
+# where flat timing on the extraction put that input's register 290 ps behind the pin and missed hold by 59 ps.
+if [ -f $source_dir/$stage.spef ]; then
+  cp $source_dir/$stage.spef $results/$stage.spef
+fi
 grep -v '^set_driving_cell' $sdc > $results/$stage.sdc
 if ! grep -q '^create_clock' $results/$stage.sdc; then
   echo "part_views: no clock in $results/$stage.sdc" >&2
