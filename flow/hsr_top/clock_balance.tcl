@@ -9,11 +9,11 @@ set ::balance_corner slow
 set ::balance_tolerance 3e-12
 
 # Delay of each leaf driver against a BUFx8_ASAP7_75t_L driving about a dozen registers at SS, in ps. Only LVT
-# cells are used, so that the balance made at SS holds at FF too.
+# cells are used, so that the balance made at SS holds at FF too. BUFx2 and BUFx3 are not offered: a leaf swapped
+# to BUFx2 drove eight registers over 41 um at 99 ps of clock slew at TT, against 60 ps (top-signoff-2).
 set ::leaf_drivers {
   BUFx12f_ASAP7_75t_L -8 BUFx6f_ASAP7_75t_L -6 BUFx16f_ASAP7_75t_L -6 BUFx10_ASAP7_75t_L -3
-  BUFx4f_ASAP7_75t_L -2 BUFx8_ASAP7_75t_L 0 BUFx5_ASAP7_75t_L 2 BUFx3_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 7
-  BUFx2_ASAP7_75t_L 10
+  BUFx4f_ASAP7_75t_L -2 BUFx8_ASAP7_75t_L 0 BUFx5_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 7
 }
 
 # Latency that the partition's view gives a clock pin, its longest clock-tree path
