@@ -350,14 +350,19 @@ die is sized from that count.
 * At 54% the core needs about 13,100 um2. We kept the planned height for the macro columns and widened the die
   to 123.66 um.
 * A 40 um band along the spine edge was 69% full after the clock tree, and global routing then diverged
-  (part-grt-02). The die is therefore 38 rows taller, 123.66 x 120.42 um with a core of 121.50 x 118.26 um, and
-  the band is 51.1 um deep (part-grt-03).
+  (part-grt-02). The die was therefore made 38 rows taller, 123.66 x 120.42 um, with a band 51.1 um deep
+  (part-grt-03), which was routed to a first GDS (part-route-03).
+* That band still kept 1,449 of global-route overflow (part-grt-08), nearly all of it where the east-west wires
+  between the depth test, the tag writer and the queue channel must pass through the band over the tag-layer pair,
+  since the macros block M1 to M4 below it (part-grt-09). The die is now 10 um taller again, 123.66 x 130.42 um with
+  a core of 121.50 x 128.26 um and a band 61.0 um deep, which routed globally without overflow (part-grt-10). A
+  soft placement blockage 12 um deep over the depth channel's mouth keeps the input stage from packing there.
 
-The floorplan starts at 50.0% and the placed partition holds 50.2% (part-place-13), counting standard cells, taps
-and macros over the core.
+The 60 um floorplan starts at 47.9% (part-grt-10); the 50 um one started at 50.0% and the placed partition held
+50.2% (part-place-13), counting standard cells, taps and macros over the core.
 
 Macros stand in six columns of at most two, flush with the south edge (the edge away from the spine). The tallest
-column is two 128x64 macros, 67.2 um, which leaves a band of about 50 um along the spine edge. The columns form three
+column is two 128x64 macros, 67.2 um, which leaves a band of about 60 um along the spine edge. The columns form three
 facing pairs, MY on the west and R0 on the east of each pair, so the pins of both columns open onto the logic channel
 between them. The back-to-back columns of neighbouring pairs stand 1.08 um apart. Six columns take 50.2 um of the
 core width, which leaves 23.06 um for each of the three channels.
@@ -374,19 +379,21 @@ The input stage, scoreboard, resolver and ring node sit in the band. Block input
 edge, shade requests and kill masks on the east half. About 480 signal pins on the 123.66 um edge take about one M5
 track in five.
 
-The partition is placed but not routed. Global routing of the placed partition reported a total overflow of
-11,546, nearly all of it over the two back-to-back column pairs below the macro tops (part-grt-01). The macros block
-M1 to M4, so a wire that crosses a pair can do so only in the band or on M5. Holding the depth test and the tag writer
-in their own channels brought it to 6,682 with setup still met (part-place-06). Most of what remains is the queue's
-192-bit write and read data, which must cross both pairs. A floorplan fix for those buses is in progress, and routing
-has not been done yet.
+Global routing of the first placed partition reported a total overflow of 11,546, nearly all of it over the two
+back-to-back column pairs below the macro tops (part-grt-01). The macros block M1 to M4, so a wire that crosses a
+pair can do so only in the band or on M5. Holding the depth test and the tag writer in their own channels, registering
+the queue buses and the 50 um band brought it to 1,449 (part-grt-08), and the 60 um band to none (part-grt-10).
+Placing the depth pair between the tag and queue pairs moved the crowding to the depth channel's new mouth
+(part-grt-11) and was not adopted. The pins' places are frozen once a run has set them (``pin_placement.tcl``), so
+that the top is built against the partition's final pins.
 
 Top
 ~~~
 
-Three columns of 123.66 um partitions with 10 um channels span 391 um, and two rows of 120.42 um beside a 40 um spine
-span 280.84 um. With about 10 um margins the die is 412 x 300.52 um and the column pitch is 133.65 um. In the placed
-top the channels measure 9.99 um, below the 12 um limit of the specification, and the spine 40.23 um (top-place-12).
+Three columns of 123.66 um partitions with 10 um channels span 391 um, and two rows of 130.42 um beside a 40 um spine
+span 300.84 um. With about 10 um margins the die is 412 x 320.50 um and the column pitch is 133.65 um. The routed top
+of this session stands on the 120.42 um partitions, 412 x 300.52 um (top-route-5). In the placed top the channels
+measure 9.99 um, below the 12 um limit of the specification, and the spine 40.23 um (top-place-12).
 The channels carry the top's power and a few of its cells.
 
 The spine's height is set by the buses along it. About 900 wires run its length: the two 240-bit block buses, the two

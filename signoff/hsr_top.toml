@@ -36,85 +36,85 @@ lib = { slow = "$part_views/hsr_part_slow.lib", typical = "$part_views/hsr_part_
 
 # POWER
 # Feed points on the M9 straps under 63 VDD and 48 VSS bumps of 16 um, 45 um apart on each rail, written by
-# flow/hsr_top/bumps.py from a database of the top
+# flow/hsr_top/bumps.py from the floorplan database of the top with 130.42 um partitions (top-grt-6)
 [power]
 sources.VDD = [
-  ["M9", 30.780, 11.260], ["M9", 30.780, 19.260], ["M9", 19.980, 11.260], ["M9", 19.980, 19.260], ["M9", 73.980, 11.260],
-  ["M9", 73.980, 19.260], ["M9", 63.180, 11.260], ["M9", 63.180, 19.260], ["M9", 117.180, 11.260], ["M9", 117.180, 19.260],
-  ["M9", 160.380, 11.260], ["M9", 160.380, 19.260], ["M9", 214.380, 11.260], ["M9", 214.380, 19.260], ["M9", 203.580, 11.260],
-  ["M9", 203.580, 19.260], ["M9", 257.580, 11.260], ["M9", 257.580, 19.260], ["M9", 246.780, 11.260], ["M9", 246.780, 19.260],
-  ["M9", 300.780, 11.260], ["M9", 300.780, 19.260], ["M9", 289.980, 11.260], ["M9", 289.980, 19.260], ["M9", 343.980, 11.260],
-  ["M9", 343.980, 19.260], ["M9", 333.180, 11.260], ["M9", 333.180, 19.260], ["M9", 387.180, 11.260], ["M9", 387.180, 19.260],
-  ["M9", 30.780, 56.260], ["M9", 30.780, 64.260], ["M9", 19.980, 56.260], ["M9", 19.980, 64.260], ["M9", 73.980, 56.260],
-  ["M9", 73.980, 64.260], ["M9", 63.180, 56.260], ["M9", 63.180, 64.260], ["M9", 117.180, 56.260], ["M9", 117.180, 64.260],
-  ["M9", 160.380, 56.260], ["M9", 160.380, 64.260], ["M9", 214.380, 56.260], ["M9", 214.380, 64.260], ["M9", 203.580, 56.260],
-  ["M9", 203.580, 64.260], ["M9", 257.580, 56.260], ["M9", 257.580, 64.260], ["M9", 246.780, 56.260], ["M9", 246.780, 64.260],
-  ["M9", 300.780, 56.260], ["M9", 300.780, 64.260], ["M9", 289.980, 56.260], ["M9", 289.980, 64.260], ["M9", 343.980, 56.260],
-  ["M9", 343.980, 64.260], ["M9", 333.180, 56.260], ["M9", 333.180, 64.260], ["M9", 387.180, 56.260], ["M9", 387.180, 64.260],
-  ["M9", 30.780, 101.260], ["M9", 30.780, 109.260], ["M9", 19.980, 101.260], ["M9", 19.980, 109.260], ["M9", 73.980, 101.260],
-  ["M9", 73.980, 109.260], ["M9", 63.180, 101.260], ["M9", 63.180, 109.260], ["M9", 117.180, 101.260], ["M9", 117.180, 109.260],
-  ["M9", 160.380, 101.260], ["M9", 160.380, 109.260], ["M9", 214.380, 101.260], ["M9", 214.380, 109.260], ["M9", 203.580, 101.260],
-  ["M9", 203.580, 109.260], ["M9", 257.580, 101.260], ["M9", 257.580, 109.260], ["M9", 246.780, 101.260], ["M9", 246.780, 109.260],
-  ["M9", 300.780, 101.260], ["M9", 300.780, 109.260], ["M9", 289.980, 101.260], ["M9", 289.980, 109.260], ["M9", 343.980, 101.260],
-  ["M9", 343.980, 109.260], ["M9", 333.180, 101.260], ["M9", 333.180, 109.260], ["M9", 387.180, 101.260], ["M9", 387.180, 109.260],
-  ["M9", 30.780, 146.260], ["M9", 30.780, 154.260], ["M9", 19.980, 146.260], ["M9", 19.980, 154.260], ["M9", 73.980, 146.260],
-  ["M9", 73.980, 154.260], ["M9", 63.180, 146.260], ["M9", 63.180, 154.260], ["M9", 117.180, 146.260], ["M9", 117.180, 154.260],
-  ["M9", 160.380, 146.260], ["M9", 160.380, 154.260], ["M9", 214.380, 146.260], ["M9", 214.380, 154.260], ["M9", 203.580, 146.260],
-  ["M9", 203.580, 154.260], ["M9", 257.580, 146.260], ["M9", 257.580, 154.260], ["M9", 246.780, 146.260], ["M9", 246.780, 154.260],
-  ["M9", 300.780, 146.260], ["M9", 300.780, 154.260], ["M9", 289.980, 146.260], ["M9", 289.980, 154.260], ["M9", 343.980, 146.260],
-  ["M9", 343.980, 154.260], ["M9", 333.180, 146.260], ["M9", 333.180, 154.260], ["M9", 387.180, 146.260], ["M9", 387.180, 154.260],
-  ["M9", 30.780, 191.260], ["M9", 30.780, 199.260], ["M9", 19.980, 191.260], ["M9", 19.980, 199.260], ["M9", 73.980, 191.260],
-  ["M9", 73.980, 199.260], ["M9", 63.180, 191.260], ["M9", 63.180, 199.260], ["M9", 117.180, 191.260], ["M9", 117.180, 199.260],
-  ["M9", 160.380, 191.260], ["M9", 160.380, 199.260], ["M9", 214.380, 191.260], ["M9", 214.380, 199.260], ["M9", 203.580, 191.260],
-  ["M9", 203.580, 199.260], ["M9", 257.580, 191.260], ["M9", 257.580, 199.260], ["M9", 246.780, 191.260], ["M9", 246.780, 199.260],
-  ["M9", 300.780, 191.260], ["M9", 300.780, 199.260], ["M9", 289.980, 191.260], ["M9", 289.980, 199.260], ["M9", 343.980, 191.260],
-  ["M9", 343.980, 199.260], ["M9", 333.180, 191.260], ["M9", 333.180, 199.260], ["M9", 387.180, 191.260], ["M9", 387.180, 199.260],
-  ["M9", 30.780, 236.260], ["M9", 30.780, 244.260], ["M9", 19.980, 236.260], ["M9", 19.980, 244.260], ["M9", 73.980, 236.260],
-  ["M9", 73.980, 244.260], ["M9", 63.180, 236.260], ["M9", 63.180, 244.260], ["M9", 117.180, 236.260], ["M9", 117.180, 244.260],
-  ["M9", 160.380, 236.260], ["M9", 160.380, 244.260], ["M9", 214.380, 236.260], ["M9", 214.380, 244.260], ["M9", 203.580, 236.260],
-  ["M9", 203.580, 244.260], ["M9", 257.580, 236.260], ["M9", 257.580, 244.260], ["M9", 246.780, 236.260], ["M9", 246.780, 244.260],
-  ["M9", 300.780, 236.260], ["M9", 300.780, 244.260], ["M9", 289.980, 236.260], ["M9", 289.980, 244.260], ["M9", 343.980, 236.260],
-  ["M9", 343.980, 244.260], ["M9", 333.180, 236.260], ["M9", 333.180, 244.260], ["M9", 387.180, 236.260], ["M9", 387.180, 244.260],
-  ["M9", 30.780, 281.260], ["M9", 30.780, 289.260], ["M9", 19.980, 281.260], ["M9", 19.980, 289.260], ["M9", 73.980, 281.260],
-  ["M9", 73.980, 289.260], ["M9", 63.180, 281.260], ["M9", 63.180, 289.260], ["M9", 117.180, 281.260], ["M9", 117.180, 289.260],
-  ["M9", 160.380, 281.260], ["M9", 160.380, 289.260], ["M9", 214.380, 281.260], ["M9", 214.380, 289.260], ["M9", 203.580, 281.260],
-  ["M9", 203.580, 289.260], ["M9", 257.580, 281.260], ["M9", 257.580, 289.260], ["M9", 246.780, 281.260], ["M9", 246.780, 289.260],
-  ["M9", 300.780, 281.260], ["M9", 300.780, 289.260], ["M9", 289.980, 281.260], ["M9", 289.980, 289.260], ["M9", 343.980, 281.260],
-  ["M9", 343.980, 289.260], ["M9", 333.180, 281.260], ["M9", 333.180, 289.260], ["M9", 387.180, 281.260], ["M9", 387.180, 289.260],
+  ["M9", 30.780, 21.250], ["M9", 30.780, 29.250], ["M9", 19.980, 21.250], ["M9", 19.980, 29.250], ["M9", 73.980, 21.250],
+  ["M9", 73.980, 29.250], ["M9", 63.180, 21.250], ["M9", 63.180, 29.250], ["M9", 117.180, 21.250], ["M9", 117.180, 29.250],
+  ["M9", 160.380, 21.250], ["M9", 160.380, 29.250], ["M9", 214.380, 21.250], ["M9", 214.380, 29.250], ["M9", 203.580, 21.250],
+  ["M9", 203.580, 29.250], ["M9", 257.580, 21.250], ["M9", 257.580, 29.250], ["M9", 246.780, 21.250], ["M9", 246.780, 29.250],
+  ["M9", 300.780, 21.250], ["M9", 300.780, 29.250], ["M9", 289.980, 21.250], ["M9", 289.980, 29.250], ["M9", 343.980, 21.250],
+  ["M9", 343.980, 29.250], ["M9", 333.180, 21.250], ["M9", 333.180, 29.250], ["M9", 387.180, 21.250], ["M9", 387.180, 29.250],
+  ["M9", 30.780, 66.250], ["M9", 30.780, 74.250], ["M9", 19.980, 66.250], ["M9", 19.980, 74.250], ["M9", 73.980, 66.250],
+  ["M9", 73.980, 74.250], ["M9", 63.180, 66.250], ["M9", 63.180, 74.250], ["M9", 117.180, 66.250], ["M9", 117.180, 74.250],
+  ["M9", 160.380, 66.250], ["M9", 160.380, 74.250], ["M9", 214.380, 66.250], ["M9", 214.380, 74.250], ["M9", 203.580, 66.250],
+  ["M9", 203.580, 74.250], ["M9", 257.580, 66.250], ["M9", 257.580, 74.250], ["M9", 246.780, 66.250], ["M9", 246.780, 74.250],
+  ["M9", 300.780, 66.250], ["M9", 300.780, 74.250], ["M9", 289.980, 66.250], ["M9", 289.980, 74.250], ["M9", 343.980, 66.250],
+  ["M9", 343.980, 74.250], ["M9", 333.180, 66.250], ["M9", 333.180, 74.250], ["M9", 387.180, 66.250], ["M9", 387.180, 74.250],
+  ["M9", 30.780, 111.250], ["M9", 30.780, 119.250], ["M9", 19.980, 111.250], ["M9", 19.980, 119.250], ["M9", 73.980, 111.250],
+  ["M9", 73.980, 119.250], ["M9", 63.180, 111.250], ["M9", 63.180, 119.250], ["M9", 117.180, 111.250], ["M9", 117.180, 119.250],
+  ["M9", 160.380, 111.250], ["M9", 160.380, 119.250], ["M9", 214.380, 111.250], ["M9", 214.380, 119.250], ["M9", 203.580, 111.250],
+  ["M9", 203.580, 119.250], ["M9", 257.580, 111.250], ["M9", 257.580, 119.250], ["M9", 246.780, 111.250], ["M9", 246.780, 119.250],
+  ["M9", 300.780, 111.250], ["M9", 300.780, 119.250], ["M9", 289.980, 111.250], ["M9", 289.980, 119.250], ["M9", 343.980, 111.250],
+  ["M9", 343.980, 119.250], ["M9", 333.180, 111.250], ["M9", 333.180, 119.250], ["M9", 387.180, 111.250], ["M9", 387.180, 119.250],
+  ["M9", 30.780, 156.250], ["M9", 30.780, 164.250], ["M9", 19.980, 156.250], ["M9", 19.980, 164.250], ["M9", 73.980, 156.250],
+  ["M9", 73.980, 164.250], ["M9", 63.180, 156.250], ["M9", 63.180, 164.250], ["M9", 117.180, 156.250], ["M9", 117.180, 164.250],
+  ["M9", 160.380, 156.250], ["M9", 160.380, 164.250], ["M9", 214.380, 156.250], ["M9", 214.380, 164.250], ["M9", 203.580, 156.250],
+  ["M9", 203.580, 164.250], ["M9", 257.580, 156.250], ["M9", 257.580, 164.250], ["M9", 246.780, 156.250], ["M9", 246.780, 164.250],
+  ["M9", 300.780, 156.250], ["M9", 300.780, 164.250], ["M9", 289.980, 156.250], ["M9", 289.980, 164.250], ["M9", 343.980, 156.250],
+  ["M9", 343.980, 164.250], ["M9", 333.180, 156.250], ["M9", 333.180, 164.250], ["M9", 387.180, 156.250], ["M9", 387.180, 164.250],
+  ["M9", 30.780, 201.250], ["M9", 30.780, 209.250], ["M9", 19.980, 201.250], ["M9", 19.980, 209.250], ["M9", 73.980, 201.250],
+  ["M9", 73.980, 209.250], ["M9", 63.180, 201.250], ["M9", 63.180, 209.250], ["M9", 117.180, 201.250], ["M9", 117.180, 209.250],
+  ["M9", 160.380, 201.250], ["M9", 160.380, 209.250], ["M9", 214.380, 201.250], ["M9", 214.380, 209.250], ["M9", 203.580, 201.250],
+  ["M9", 203.580, 209.250], ["M9", 257.580, 201.250], ["M9", 257.580, 209.250], ["M9", 246.780, 201.250], ["M9", 246.780, 209.250],
+  ["M9", 300.780, 201.250], ["M9", 300.780, 209.250], ["M9", 289.980, 201.250], ["M9", 289.980, 209.250], ["M9", 343.980, 201.250],
+  ["M9", 343.980, 209.250], ["M9", 333.180, 201.250], ["M9", 333.180, 209.250], ["M9", 387.180, 201.250], ["M9", 387.180, 209.250],
+  ["M9", 30.780, 246.250], ["M9", 30.780, 254.250], ["M9", 19.980, 246.250], ["M9", 19.980, 254.250], ["M9", 73.980, 246.250],
+  ["M9", 73.980, 254.250], ["M9", 63.180, 246.250], ["M9", 63.180, 254.250], ["M9", 117.180, 246.250], ["M9", 117.180, 254.250],
+  ["M9", 160.380, 246.250], ["M9", 160.380, 254.250], ["M9", 214.380, 246.250], ["M9", 214.380, 254.250], ["M9", 203.580, 246.250],
+  ["M9", 203.580, 254.250], ["M9", 257.580, 246.250], ["M9", 257.580, 254.250], ["M9", 246.780, 246.250], ["M9", 246.780, 254.250],
+  ["M9", 300.780, 246.250], ["M9", 300.780, 254.250], ["M9", 289.980, 246.250], ["M9", 289.980, 254.250], ["M9", 343.980, 246.250],
+  ["M9", 343.980, 254.250], ["M9", 333.180, 246.250], ["M9", 333.180, 254.250], ["M9", 387.180, 246.250], ["M9", 387.180, 254.250],
+  ["M9", 30.780, 291.250], ["M9", 30.780, 299.250], ["M9", 19.980, 291.250], ["M9", 19.980, 299.250], ["M9", 73.980, 291.250],
+  ["M9", 73.980, 299.250], ["M9", 63.180, 291.250], ["M9", 63.180, 299.250], ["M9", 117.180, 291.250], ["M9", 117.180, 299.250],
+  ["M9", 160.380, 291.250], ["M9", 160.380, 299.250], ["M9", 214.380, 291.250], ["M9", 214.380, 299.250], ["M9", 203.580, 291.250],
+  ["M9", 203.580, 299.250], ["M9", 257.580, 291.250], ["M9", 257.580, 299.250], ["M9", 246.780, 291.250], ["M9", 246.780, 299.250],
+  ["M9", 300.780, 291.250], ["M9", 300.780, 299.250], ["M9", 289.980, 291.250], ["M9", 289.980, 299.250], ["M9", 343.980, 291.250],
+  ["M9", 343.980, 299.250], ["M9", 333.180, 291.250], ["M9", 333.180, 299.250], ["M9", 387.180, 291.250], ["M9", 387.180, 299.250],
 ]
 sources.VSS = [
-  ["M9", 46.980, 33.760], ["M9", 46.980, 41.760], ["M9", 100.980, 33.760], ["M9", 100.980, 41.760], ["M9", 90.180, 33.760],
-  ["M9", 90.180, 41.760], ["M9", 144.180, 33.760], ["M9", 144.180, 41.760], ["M9", 133.380, 33.760], ["M9", 133.380, 41.760],
-  ["M9", 187.380, 33.760], ["M9", 187.380, 41.760], ["M9", 176.580, 33.760], ["M9", 176.580, 41.760], ["M9", 230.580, 33.760],
-  ["M9", 230.580, 41.760], ["M9", 219.780, 33.760], ["M9", 219.780, 41.760], ["M9", 273.780, 33.760], ["M9", 273.780, 41.760],
-  ["M9", 316.980, 33.760], ["M9", 316.980, 41.760], ["M9", 370.980, 33.760], ["M9", 370.980, 41.760], ["M9", 360.180, 33.760],
-  ["M9", 360.180, 41.760], ["M9", 46.980, 78.760], ["M9", 46.980, 86.760], ["M9", 100.980, 78.760], ["M9", 100.980, 86.760],
-  ["M9", 90.180, 78.760], ["M9", 90.180, 86.760], ["M9", 144.180, 78.760], ["M9", 144.180, 86.760], ["M9", 133.380, 78.760],
-  ["M9", 133.380, 86.760], ["M9", 187.380, 78.760], ["M9", 187.380, 86.760], ["M9", 176.580, 78.760], ["M9", 176.580, 86.760],
-  ["M9", 230.580, 78.760], ["M9", 230.580, 86.760], ["M9", 219.780, 78.760], ["M9", 219.780, 86.760], ["M9", 273.780, 78.760],
-  ["M9", 273.780, 86.760], ["M9", 316.980, 78.760], ["M9", 316.980, 86.760], ["M9", 370.980, 78.760], ["M9", 370.980, 86.760],
-  ["M9", 360.180, 78.760], ["M9", 360.180, 86.760], ["M9", 46.980, 123.760], ["M9", 46.980, 131.760], ["M9", 100.980, 123.760],
-  ["M9", 100.980, 131.760], ["M9", 90.180, 123.760], ["M9", 90.180, 131.760], ["M9", 144.180, 123.760], ["M9", 144.180, 131.760],
-  ["M9", 133.380, 123.760], ["M9", 133.380, 131.760], ["M9", 187.380, 123.760], ["M9", 187.380, 131.760], ["M9", 176.580, 123.760],
-  ["M9", 176.580, 131.760], ["M9", 230.580, 123.760], ["M9", 230.580, 131.760], ["M9", 219.780, 123.760], ["M9", 219.780, 131.760],
-  ["M9", 273.780, 123.760], ["M9", 273.780, 131.760], ["M9", 316.980, 123.760], ["M9", 316.980, 131.760], ["M9", 370.980, 123.760],
-  ["M9", 370.980, 131.760], ["M9", 360.180, 123.760], ["M9", 360.180, 131.760], ["M9", 46.980, 168.760], ["M9", 46.980, 176.760],
-  ["M9", 100.980, 168.760], ["M9", 100.980, 176.760], ["M9", 90.180, 168.760], ["M9", 90.180, 176.760], ["M9", 144.180, 168.760],
-  ["M9", 144.180, 176.760], ["M9", 133.380, 168.760], ["M9", 133.380, 176.760], ["M9", 187.380, 168.760], ["M9", 187.380, 176.760],
-  ["M9", 176.580, 168.760], ["M9", 176.580, 176.760], ["M9", 230.580, 168.760], ["M9", 230.580, 176.760], ["M9", 219.780, 168.760],
-  ["M9", 219.780, 176.760], ["M9", 273.780, 168.760], ["M9", 273.780, 176.760], ["M9", 316.980, 168.760], ["M9", 316.980, 176.760],
-  ["M9", 370.980, 168.760], ["M9", 370.980, 176.760], ["M9", 360.180, 168.760], ["M9", 360.180, 176.760], ["M9", 46.980, 213.760],
-  ["M9", 46.980, 221.760], ["M9", 100.980, 213.760], ["M9", 100.980, 221.760], ["M9", 90.180, 213.760], ["M9", 90.180, 221.760],
-  ["M9", 144.180, 213.760], ["M9", 144.180, 221.760], ["M9", 133.380, 213.760], ["M9", 133.380, 221.760], ["M9", 187.380, 213.760],
-  ["M9", 187.380, 221.760], ["M9", 176.580, 213.760], ["M9", 176.580, 221.760], ["M9", 230.580, 213.760], ["M9", 230.580, 221.760],
-  ["M9", 219.780, 213.760], ["M9", 219.780, 221.760], ["M9", 273.780, 213.760], ["M9", 273.780, 221.760], ["M9", 316.980, 213.760],
-  ["M9", 316.980, 221.760], ["M9", 370.980, 213.760], ["M9", 370.980, 221.760], ["M9", 360.180, 213.760], ["M9", 360.180, 221.760],
-  ["M9", 46.980, 258.760], ["M9", 46.980, 266.760], ["M9", 100.980, 258.760], ["M9", 100.980, 266.760], ["M9", 90.180, 258.760],
-  ["M9", 90.180, 266.760], ["M9", 144.180, 258.760], ["M9", 144.180, 266.760], ["M9", 133.380, 258.760], ["M9", 133.380, 266.760],
-  ["M9", 187.380, 258.760], ["M9", 187.380, 266.760], ["M9", 176.580, 258.760], ["M9", 176.580, 266.760], ["M9", 230.580, 258.760],
-  ["M9", 230.580, 266.760], ["M9", 219.780, 258.760], ["M9", 219.780, 266.760], ["M9", 273.780, 258.760], ["M9", 273.780, 266.760],
-  ["M9", 316.980, 258.760], ["M9", 316.980, 266.760], ["M9", 370.980, 258.760], ["M9", 370.980, 266.760], ["M9", 360.180, 258.760],
-  ["M9", 360.180, 266.760],
+  ["M9", 46.980, 43.750], ["M9", 46.980, 51.750], ["M9", 100.980, 43.750], ["M9", 100.980, 51.750], ["M9", 90.180, 43.750],
+  ["M9", 90.180, 51.750], ["M9", 144.180, 43.750], ["M9", 144.180, 51.750], ["M9", 133.380, 43.750], ["M9", 133.380, 51.750],
+  ["M9", 187.380, 43.750], ["M9", 187.380, 51.750], ["M9", 176.580, 43.750], ["M9", 176.580, 51.750], ["M9", 230.580, 43.750],
+  ["M9", 230.580, 51.750], ["M9", 219.780, 43.750], ["M9", 219.780, 51.750], ["M9", 273.780, 43.750], ["M9", 273.780, 51.750],
+  ["M9", 316.980, 43.750], ["M9", 316.980, 51.750], ["M9", 370.980, 43.750], ["M9", 370.980, 51.750], ["M9", 360.180, 43.750],
+  ["M9", 360.180, 51.750], ["M9", 46.980, 88.750], ["M9", 46.980, 96.750], ["M9", 100.980, 88.750], ["M9", 100.980, 96.750],
+  ["M9", 90.180, 88.750], ["M9", 90.180, 96.750], ["M9", 144.180, 88.750], ["M9", 144.180, 96.750], ["M9", 133.380, 88.750],
+  ["M9", 133.380, 96.750], ["M9", 187.380, 88.750], ["M9", 187.380, 96.750], ["M9", 176.580, 88.750], ["M9", 176.580, 96.750],
+  ["M9", 230.580, 88.750], ["M9", 230.580, 96.750], ["M9", 219.780, 88.750], ["M9", 219.780, 96.750], ["M9", 273.780, 88.750],
+  ["M9", 273.780, 96.750], ["M9", 316.980, 88.750], ["M9", 316.980, 96.750], ["M9", 370.980, 88.750], ["M9", 370.980, 96.750],
+  ["M9", 360.180, 88.750], ["M9", 360.180, 96.750], ["M9", 46.980, 133.750], ["M9", 46.980, 141.750], ["M9", 100.980, 133.750],
+  ["M9", 100.980, 141.750], ["M9", 90.180, 133.750], ["M9", 90.180, 141.750], ["M9", 144.180, 133.750], ["M9", 144.180, 141.750],
+  ["M9", 133.380, 133.750], ["M9", 133.380, 141.750], ["M9", 187.380, 133.750], ["M9", 187.380, 141.750], ["M9", 176.580, 133.750],
+  ["M9", 176.580, 141.750], ["M9", 230.580, 133.750], ["M9", 230.580, 141.750], ["M9", 219.780, 133.750], ["M9", 219.780, 141.750],
+  ["M9", 273.780, 133.750], ["M9", 273.780, 141.750], ["M9", 316.980, 133.750], ["M9", 316.980, 141.750], ["M9", 370.980, 133.750],
+  ["M9", 370.980, 141.750], ["M9", 360.180, 133.750], ["M9", 360.180, 141.750], ["M9", 46.980, 178.750], ["M9", 46.980, 186.750],
+  ["M9", 100.980, 178.750], ["M9", 100.980, 186.750], ["M9", 90.180, 178.750], ["M9", 90.180, 186.750], ["M9", 144.180, 178.750],
+  ["M9", 144.180, 186.750], ["M9", 133.380, 178.750], ["M9", 133.380, 186.750], ["M9", 187.380, 178.750], ["M9", 187.380, 186.750],
+  ["M9", 176.580, 178.750], ["M9", 176.580, 186.750], ["M9", 230.580, 178.750], ["M9", 230.580, 186.750], ["M9", 219.780, 178.750],
+  ["M9", 219.780, 186.750], ["M9", 273.780, 178.750], ["M9", 273.780, 186.750], ["M9", 316.980, 178.750], ["M9", 316.980, 186.750],
+  ["M9", 370.980, 178.750], ["M9", 370.980, 186.750], ["M9", 360.180, 178.750], ["M9", 360.180, 186.750], ["M9", 46.980, 223.750],
+  ["M9", 46.980, 231.750], ["M9", 100.980, 223.750], ["M9", 100.980, 231.750], ["M9", 90.180, 223.750], ["M9", 90.180, 231.750],
+  ["M9", 144.180, 223.750], ["M9", 144.180, 231.750], ["M9", 133.380, 223.750], ["M9", 133.380, 231.750], ["M9", 187.380, 223.750],
+  ["M9", 187.380, 231.750], ["M9", 176.580, 223.750], ["M9", 176.580, 231.750], ["M9", 230.580, 223.750], ["M9", 230.580, 231.750],
+  ["M9", 219.780, 223.750], ["M9", 219.780, 231.750], ["M9", 273.780, 223.750], ["M9", 273.780, 231.750], ["M9", 316.980, 223.750],
+  ["M9", 316.980, 231.750], ["M9", 370.980, 223.750], ["M9", 370.980, 231.750], ["M9", 360.180, 223.750], ["M9", 360.180, 231.750],
+  ["M9", 46.980, 268.750], ["M9", 46.980, 276.750], ["M9", 100.980, 268.750], ["M9", 100.980, 276.750], ["M9", 90.180, 268.750],
+  ["M9", 90.180, 276.750], ["M9", 144.180, 268.750], ["M9", 144.180, 276.750], ["M9", 133.380, 268.750], ["M9", 133.380, 276.750],
+  ["M9", 187.380, 268.750], ["M9", 187.380, 276.750], ["M9", 176.580, 268.750], ["M9", 176.580, 276.750], ["M9", 230.580, 268.750],
+  ["M9", 230.580, 276.750], ["M9", 219.780, 268.750], ["M9", 219.780, 276.750], ["M9", 273.780, 268.750], ["M9", 273.780, 276.750],
+  ["M9", 316.980, 268.750], ["M9", 316.980, 276.750], ["M9", 370.980, 268.750], ["M9", 370.980, 276.750], ["M9", 360.180, 268.750],
+  ["M9", 360.180, 276.750],
 ]
 
 # SCAN
@@ -127,8 +127,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched by l
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_top*ring_reset_n", "u_ring_top.part_ring_rst_n", "u_ring_top*setting_toggle", "u_ring_top*snapshot_request"]
-reason = "ring reset, setting toggle and snapshot request, each through a two-flop synchronizer into clk; the ring reset flop drives the part_ring_rst_n output and is named after it once laid out"
+from = ["u_ring_top*ring_r*t_n", "u_ring_top*setting_toggle", "u_ring_top*snapshot_request"]
+reason = "ring reset, setting toggle and snapshot request, each through a two-flop synchronizer into clk; the ring reset register (ring_reset_n in the RTL) drives the part_ring_rst_n output and takes that name in the netlist, so the pattern names both"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -3,10 +3,10 @@
 # recovery) are called without -allow_congestion, so it stops with GRT-0116
 # wherever overflow is left. This stage routes with the block's
 # GLOBAL_ROUTE_ARGS and reports the overflow and timing. Where no overflow is
-# left it repairs design and timing at global-route parasitics as the stock
-# stage does (power recovery left out); where overflow is left, the incremental
-# route after a repair did not end in 45 minutes (part-grt-08), so the repair
-# is left to the ECO stage on the routed database.
+# left it repairs design and setup at global-route parasitics as the stock
+# stage does (power recovery and hold repair left out); where overflow is
+# left, the incremental route after a repair did not end in 45 minutes
+# (part-grt-08), so the repair is left to the ECO stage on the routed database.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -42,7 +42,12 @@ if {$overflow} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
   estimate_parasitics -global_routing
-  repair_timing_helper
+  # Setup only: the hold repair of part-grt-10 brought the total from -13.6 to
+  # -0.2 ns in about 2,000 iterations and then stood at one endpoint for 900
+  # more without end, and -max_iterations did not bound it (1,530 iterations
+  # against 1,200). The tree stage's hold repair stands, and the ECO stage
+  # repairs hold on the routed database.
+  repair_timing_helper -setup
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion \

@@ -45,3 +45,23 @@ foreach patterns $::env(HSR_CHANNEL_UNITS) {
   }
   incr pair
 }
+
+# CHANNEL MOUTH
+# The input stage sits in the band between its pins and the depth channel,
+# and global placement packed it to 87 to 98% just above the channel's mouth,
+# where 54% of the router's violations then lay (part-route-03). A soft
+# blockage there keeps global placement out of the mouth and the band above
+# the depth column pair, so the wires into the channel get the room; later
+# legalisation may still use it.
+set mouth_depth [ord::microns_to_dbu $::env(HSR_MOUTH_DEPTH)]
+if {$mouth_depth > 0} {
+  set west [lindex [dict get $columns [lindex $edges 0]] 0]
+  set third [lindex [dict get $columns [lindex $edges 2]] 0]
+  set x_min [expr {[[$west getBBox] xMax] + $keepout}]
+  set x_max [expr {[[$third getBBox] xMin] - $keepout}]
+  set mouth [odb::dbBlockage_create $block $x_min $band $x_max [expr {$band + $mouth_depth}]]
+  $mouth setSoft
+  utl::info FLW 904 [format "soft blockage over the depth channel's mouth: %.2f %.2f %.2f %.2f um" \
+    [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $band] [ord::dbu_to_microns $x_max] \
+    [ord::dbu_to_microns [expr {$band + $mouth_depth}]]]
+}

@@ -42,14 +42,18 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # FLOORPLAN
 # The width was sized for 54% at the floorplan (cells with scan flops, and
 # macros, over the core) on the site grid of 0.054 x 0.27 um, with a core
-# margin of four rows. The die is 38 rows taller than that, which deepens the
-# band along the spine edge to 50 um and brings the floorplan to 50%, because
-# a 40 um band was 69% full after the clock tree and global routing diverged.
-export DIE_AREA  = 0 0 123.66 120.42
-export CORE_AREA = 1.08 1.08 122.58 119.34
+# margin of four rows. A 40 um band along the spine edge was 69% full after
+# the clock tree and global routing diverged; a 50 um band still left 1,449
+# of overflow (part-grt-08), nearly all of it where the depth test's and the
+# input stage's east-west wires must pass through the band over the tag-layer
+# pair, since the register files block M1 to M4 below it (part-grt-09). The
+# die is therefore 10 um taller, for a 60 um band and 48% at the
+# floorplan, which routed globally without overflow (part-grt-10).
+export DIE_AREA  = 0 0 123.66 130.42
+export CORE_AREA = 1.08 1.08 122.58 129.34
 
-export HSR_UTILIZATION_TARGET = 50
-export HSR_BAND_DEPTH         = 50
+export HSR_UTILIZATION_TARGET = 48
+export HSR_BAND_DEPTH         = 60
 export HSR_MACRO_GAP          = 1.08
 export HSR_DEPTH_MACROS       = *depth*
 export HSR_COMMITTED_MACROS   = *committed*
@@ -96,6 +100,8 @@ export POST_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/post_detail_place.tcl
 HSR_ISSUE_DEPTHS = u_input/issue_depths* u_input/u_depths_gate/*
 export HSR_CHANNEL_UNITS            = {u_depth_test/* $(HSR_ISSUE_DEPTHS)} {u_tag_writer/*}
 export HSR_CHANNEL_KEEPOUT          = 1.08
+# Depth of the soft blockage above the depth channel's mouth (channels.tcl), in um.
+export HSR_MOUTH_DEPTH              = 12
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/channels.tcl
 export PRE_DETAIL_PLACE_TCL         = $(BLOCK_DIR)/pre_detail_place.tcl
 export HSR_CHANNEL_OWNERS           = {u_depth_test/* u_depth?/* $(HSR_ISSUE_DEPTHS)} \

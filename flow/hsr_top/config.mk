@@ -40,10 +40,10 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # FLOORPLAN
-# Two rows of three partitions (123.66 x 120.42 um) at a column pitch of 133.66 um, beside a 40 um spine, with
+# Two rows of three partitions (123.66 x 130.42 um) at a column pitch of 133.66 um, beside a 40 um spine, with
 # about 10 um of margin all round.
-export DIE_AREA            = 0 0 412 300.52
-export CORE_AREA           = 1.08 1.08 410.94 299.43
+export DIE_AREA            = 0 0 412 320.50
+export CORE_AREA           = 1.08 1.08 410.94 319.41
 export HSR_CHANNEL         = 10
 export HSR_SPINE           = 40
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
