@@ -93,7 +93,10 @@ if {$with_parasitics} {
 }
 
 # CONSTRAINTS
+# The port budgets count from the mean register clock once the tree is built (at_mean_arrival); without
+# clock_tree_built they counted from the ideal edge, and every top input missed hold at FF by about 250 ps (flat-2).
 set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
