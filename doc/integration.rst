@@ -1,12 +1,13 @@
 Eastonite-HSR integration notes
 ===============================
 
-Eastonite-HSR is delivered as one hard block, ``hsr_top``, of 412 x 280 um in ASAP7. It contains six placements of
-the partition ``hsr_part`` and the spine logic, routes signals on M2 to M7 and carries its own power mesh on M8 and
-M9. Rasterizer ports, the ring, the clocks, the resets and scan are on the west edge, and the shade-request and
-kill-mask ports on the east edge. The port formats, handshakes and registers are given in the interface note
-(:doc:`interface`), and the design in the specification (:doc:`specification`). Both levels are placed but not yet
-routed, so the hand-off views below are not built yet.
+Eastonite-HSR is delivered as one hard block, ``hsr_top``, of 412 x 320.50 um in ASAP7 (the committed floorplan;
+the routed top of run top-route-5 measures 412 x 300.52 um on the earlier, shorter partition). It contains six
+placements of the partition ``hsr_part`` and the spine logic, routes signals on M2 to M7 and carries its own power
+mesh on M8 and M9. Rasterizer ports, the ring, the clocks, the resets and scan are on the west edge, and the
+shade-request and kill-mask ports on the east edge. The port formats, handshakes and registers are given in the
+interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). Both levels have been
+routed to GDS and through the sign-off command, which does not yet pass, so the views below are not a release.
 
 Hand-off views
 --------------

@@ -71,3 +71,10 @@ part-signoff-1,hsr_part,sign-off,-510.2,,-113.6,1449,16286,5383,34157,signoff ru
 top-route-4,hsr_top,detailed route,,,,0,81,,,detailed route of top-grt-5 bounded at four passes: 12747/1361/860/81 violations in 113 min at 6 threads (runs/top-route-3.rst)
 flat-1,both,flat timing,-507.7,-1796709.4,-378.2,,,,,flat timing and clock report on part-route-03 and top-route-4 (top with the flow's own extraction): boundary input hold -59.1 ps at FF; insertion 652.0 ps at SS; skew 249.3 ps with derates; flat_timing.tcl now takes the worst over all path groups (runs/flat-1.rst)
 top-signoff-1,hsr_top,sign-off (stopped),,,,0,81,,,signoff run on top-route-4 stopped after 26 min before drc and mutants; slack passes; equiv and gatesim fail on gen_part[0] ring_in_data[12]; LVS 19 shorts 768 opens; 9 rows that waited for routing removed (runs/top-signoff-1.rst)
+part-grt-09,hsr_part,global route,-562.0,,-85.8,1223,,,,soft blockage over the depth channel's mouth with frozen pins: overflow 1449 -> 1223; placed WNS -3.35 ps; stopped in the repair (runs/part-grt-09.rst)
+part-grt-10,hsr_part,global route,-23.1,-70.7,,0,,,,60 um band (die 123.66 x 130.42) with the mouth blockage: no overflow; 446 mm; setup -245 -> -23.1 ps in the stage's repair; hold repair did not end; adopted (runs/part-grt-10.rst)
+part-grt-11,hsr_part,global route,,,,11560,,,,depth pair between the tag and queue pairs: overflow 11560 after 5 iterations at the moved mouth; stopped; not adopted (runs/part-grt-11.rst)
+top-route-5,hsr_top,detailed route,-18.2,-55.9,1.4,0,12,,,top rebuilt on part-route-03's final views with frozen pins and scan-out buffers; seven router passes 12365/1504/754/103/20/12/12 in 94 min at 8 threads; flow report (runs/top-route-5.rst)
+top-signoff-2,hsr_top,sign-off,-3.9,,5.4,0,11,4912,,complete signoff run on top-route-5: 13 pass; equiv rtl gatesim structure macros power now pass; slack -3.9 ps at scan_out[10]; ir 8.87%; drc lvs clocks electrical routing levels goals open (runs/top-signoff-2.rst)
+top-grt-6,hsr_top,global route,,,,0,,,,top on the 130.42 um partition (die 412 x 320.50) from part-grt-10's tree-stage views: floorplan check passes; no overflow; 518 mm; bumps written again (runs/top-grt-6.rst)
+flat-2,both,flat timing,-506.5,-1641508.7,-112.8,,,,,flat timing and clock report on part-route-03 and top-route-5 with both sign-off extractions: partition inputs miss hold at FF by up to 59.4 ps (views lacked the extraction; part_views.sh fixed); insertion 646.0 ps; skew 249.1 ps; IR sum 9.92%; flat_timing.tcl now takes the tree as built (runs/flat-2.rst)
