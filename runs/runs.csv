@@ -78,3 +78,4 @@ top-route-5,hsr_top,detailed route,-18.2,-55.9,1.4,0,12,,,top rebuilt on part-ro
 top-signoff-2,hsr_top,sign-off,-3.9,,5.4,0,11,4912,,complete signoff run on top-route-5: 13 pass; equiv rtl gatesim structure macros power now pass; slack -3.9 ps at scan_out[10]; ir 8.87%; drc lvs clocks electrical routing levels goals open (runs/top-signoff-2.rst)
 top-grt-6,hsr_top,global route,,,,0,,,,top on the 130.42 um partition (die 412 x 320.50) from part-grt-10's tree-stage views: floorplan check passes; no overflow; 518 mm; bumps written again (runs/top-grt-6.rst)
 flat-2,both,flat timing,-506.5,-1641508.7,-112.8,,,,,flat timing and clock report on part-route-03 and top-route-5 with both sign-off extractions: partition inputs miss hold at FF by up to 59.4 ps (views lacked the extraction; part_views.sh fixed); insertion 646.0 ps; skew 249.1 ps; IR sum 9.92%; flat_timing.tcl now takes the tree as built (runs/flat-2.rst)
+part-signoff-2,hsr_part,sign-off,-510.2,,-113.6,1449,16282,5383,28153,signoff run again on part-route-03 with --record: figures as part-signoff-1; record row removed (runs/part-signoff-2.rst)
