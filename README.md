@@ -107,7 +107,7 @@ is signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP
 | `make signoff` | every level to GDS, then the sign-off command on both levels and the own scripts |
 | `make check-bad-scripts` | each own script fed a bad input, which it must fail on |
 
-`build/` is made by the flow. `make ci` took 38 minutes on 15 cores shared with other runs (a clean clone of 3d791f6). Runs repeat at a fixed thread count (`FLOW_JOBS`, default 8, and `JOBS` for the sign-off
+`build/` is made by the flow. `make ci` took 29 minutes on 15 cores (a clean clone of 1b76bcb). Runs repeat at a fixed thread count (`FLOW_JOBS`, default 8, and `JOBS` for the sign-off
 command).
 
 ## RTL freeze
