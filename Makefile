@@ -79,11 +79,11 @@ own-checks:
 
 # FULL BUILD
 signoff:
-	$(MAKE) -C flow BLOCK=hsr_part NUM_CORES=$(FLOW_JOBS) synth floorplan place cts route final
+	$(MAKE) -C flow BLOCK=hsr_part NUM_CORES=$(FLOW_JOBS) synth floorplan place cts route final eco
 	$(MAKE) -C flow BLOCK=hsr_part NUM_CORES=$(FLOW_JOBS) views
 	@# The top is built on the views of the partition's final database, one corner a session.
 	NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
-	$(MAKE) -C flow BLOCK=hsr_top NUM_CORES=$(FLOW_JOBS) synth floorplan place cts route final
+	$(MAKE) -C flow BLOCK=hsr_top NUM_CORES=$(FLOW_JOBS) synth floorplan place cts route final eco
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level | tail -40; \
 	done

@@ -74,15 +74,25 @@ final:
 	$(ORFS) do-finish do-gds
 
 # ECO
-# Violations left on the routed database are mended there and written as the
-# filled stage of the eco variant, which is then reported and streamed again.
-# Without a violation the script writes nothing and the base results stand.
+# Violations left on the routed database are mended there by flow/common/eco.tcl and written as the filled stage
+# of the eco variant, which is then reported and streamed again. The result then takes the place of the base
+# variant's final files, so that the views, the top and sign-off read it; the routed files before it are kept as
+# 6_final_pre_eco.*. Without a violation the script writes nothing and the base results stand.
 ECO_RESULTS := $(WORK)/results/asap7/$(BLOCK)/eco
+FINAL_FILES := odb gds v sdc spef def
 .PHONY: eco
 eco:
 	$(call need,6_final.odb)
-	$(ORFS) run RUN_SCRIPT=flow/$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=eco HSR_ECO_RESULTS=$(ECO_RESULTS)
-	if test -f ../$(ECO_RESULTS)/6_1_fill.odb; then $(ORFS) FLOW_VARIANT=eco do-6_report do-gds; fi
+	rm -rf ../$(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco HSR_ECO_RESULTS=$(ECO_RESULTS)
+	if test -f ../$(ECO_RESULTS)/6_1_fill.odb; then \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report do-gds && \
+	  cp ../$(ECO_RESULTS)/6_1_fill.sdc ../$(ECO_RESULTS)/6_final.sdc && \
+	  for type in $(FINAL_FILES); do \
+	    cp ../$(RESULTS)/6_final.$$type ../$(RESULTS)/6_final_pre_eco.$$type && \
+	    cp ../$(ECO_RESULTS)/6_final.$$type ../$(RESULTS)/6_final.$$type || exit 1; \
+	  done; \
+	fi
 
 # HAND-OFF VIEWS
 # Each corner's Liberty view is written in a session of its own.

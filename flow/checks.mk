@@ -23,9 +23,9 @@ check_spef = $(if $(filter spef,$(CHECK_PARASITICS)),$(CHECK_SIGNOFF)/$(1)/paras
 spef_corner = spef_corner=$$(echo $$corner | sed 's/^slow$$/SS/; s/^fast$$/FF/');
 
 .PHONY: own-scripts check-xprop check-xprop-netlist check-scan check-scan-part check-scan-top check-clocks check-clocks-part \
-        check-clocks-top check-targets check-flat check-bad-scripts
+        check-clocks-top check-ir-top check-targets check-flat check-bad-scripts
 
-own-scripts: check-xprop check-xprop-netlist check-scan check-clocks check-targets check-flat
+own-scripts: check-xprop check-xprop-netlist check-scan check-clocks check-ir-top check-targets check-flat
 
 # FOUR-STATE RESET
 check-xprop:
@@ -72,10 +72,27 @@ check-clocks-top: check-clocks-part
 	  grep -v '^end' $(CHECK_OUT)/clock_hsr_top_$$corner.rpt; \
 	done
 
+# TOP IR
+# Sign-off's ir check ties each partition's current to the middle of its supply pins (signoff/pending), so the
+# top's drop is also solved with that current spread over the pins (scripts/top_ir.tcl), from sign-off's power
+# table of the top, the partition's own power figure and the top's feed points, at the typical supply of 0.7 V.
+CHECK_VOLTS ?= 0.7
+check-ir-top:
+	mkdir -p $(CHECK_OUT)
+	part_mw=$$($(CHECK_PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(CHECK_SIGNOFF)/hsr_part/report.json) && \
+	IR_ODB=$(CHECK_SIGNOFF)/hsr_top/layout/final.odb IR_POWER=$(CHECK_SIGNOFF)/hsr_top/power/instances.tsv \
+	IR_PART_MW=$$part_mw IR_SOURCES=signoff/hsr_top.toml IR_RC=$(CHECK_FLOW_HOME)/platforms/asap7/setRC.tcl \
+	IR_VOLTS=$(CHECK_VOLTS) IR_OUT=$(CHECK_OUT)/ir_top \
+	timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/top_ir.tcl > $(CHECK_OUT)/ir_top.log 2>&1 || \
+	  { tail -3 $(CHECK_OUT)/ir_top.log; exit 1; }
+	grep -E '^top_ir (partitions|instances|net .* feed)|^Net |^Worstcase IR|^Percentage' $(CHECK_OUT)/ir_top.log
+
 # TARGETS
-check-targets:
+# The top's drop is the one solved with the partitions' current spread (check-ir-top).
+check-targets: check-ir-top
 	timeout $(CHECK_TIMEOUT) openroad -no_splash -exit -python scripts/targets.py --part-odb $(CHECK_PART_ODB) --top-odb $(CHECK_TOP_ODB) \
-	  --part-ir $(CHECK_SIGNOFF)/hsr_part/report.json --top-ir $(CHECK_SIGNOFF)/hsr_top/report.json
+	  --part-ir $(CHECK_SIGNOFF)/hsr_part/report.json --top-ir $(CHECK_OUT)/ir_top.log
 
 # FLAT TIMING
 # The netlists and parasitics are the ones that sign-off extracted at each level.
@@ -118,6 +135,8 @@ bad_flat = env FLOW_HOME=$(CHECK_FLOW_HOME) FLAT_CORNER=slow FLAT_MODE=func FLAT
   FLAT_TOP_NETLIST=$(CHECK_BAD)/part.v FLAT_PART_NETLIST=$(CHECK_BAD)/part.v
 targets_hold = $(bad_targets) --only hold,slvt --part-odb $(CHECK_BAD_PART_ODB) --top-odb $(CHECK_BAD_PART_ODB) \
   --hold-pattern '.'
+bad_ir = env IR_PART_MW=100 IR_SOURCES=signoff/hsr_top.toml IR_RC=$(CHECK_FLOW_HOME)/platforms/asap7/setRC.tcl IR_VOLTS=0.7 \
+  IR_OUT=$(CHECK_BAD)/ir
 targets_ir = $(bad_targets) --only ir --part-ir $(CHECK_BAD)/ir_unparsed.json --top-ir $(CHECK_BAD)/ir_unparsed.json
 targets_top = $(bad_targets) --only hold,slvt,channel --part-odb $(CHECK_BAD_PART_ODB) --top-odb $(CHECK_BAD)/none.odb
 
@@ -162,6 +181,11 @@ check-bad-scripts:
 	@$(call expect_failure,targets_hold_share,$(targets_hold),hold buffer area .* FAIL)
 	@$(call expect_failure,targets_ir_unparsed,$(targets_ir),unparsed ir item)
 	@$(call expect_failure,targets_missing_top,$(targets_top),missing)
+
+	@# top IR: a power table with a line it cannot read, and no database
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n_1_\tINVx1_ASAP7_75t_R\t0\t0\t0\tnone\n' > $(CHECK_BAD)/power_unparsed.tsv
+	@$(call expect_failure,ir_unparsed_power,$(bad_ir) IR_ODB=$(CHECK_BAD_PART_ODB) IR_POWER=$(CHECK_BAD)/power_unparsed.tsv openroad -no_splash -exit scripts/top_ir.tcl,unparsed line)
+	@$(call expect_failure,ir_missing_odb,$(bad_ir) IR_ODB=$(CHECK_BAD)/none.odb IR_POWER=$(CHECK_BAD)/power_unparsed.tsv openroad -no_splash -exit scripts/top_ir.tcl,missing .*none.odb)
 
 	@# flat timing: missing parasitics, none at all, an unknown corner, and no top in the netlists
 	@$(call expect_failure,flat_missing_spef,$(bad_flat) FLAT_TOP_SPEF=$(CHECK_BAD)/none.spef sta -no_splash -exit scripts/flat_timing.tcl,missing .*none.spef)

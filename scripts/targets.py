@@ -115,9 +115,11 @@ def ir_drops(path):
             match = re.search(r"(\d+(?:\.\d+)?)\s*%", item.get("text", ""))
             if not match:
                 fail(f"{path}: unparsed ir item {item}")
-            drops[item["name"]] = float(match.group(1))
+            # Items are named drop/NET.
+            drops[item["name"].split("/")[-1]] = float(match.group(1))
     else:
-        for net, block in re.findall(r"Net\s*:\s*(\S+)(.*?)#{5,}", text, re.S):
+        # Only the IR report blocks count; the EM analysis after each names the net too.
+        for net, block in re.findall(r"#+ IR report #+\s*Net\s*:\s*(\S+)(.*?)#{5,}", text, re.S):
             match = re.search(r"Percentage drop\s*:\s*(\S+)\s*%", block)
             if not match:
                 fail(f"{path}: no percentage drop for {net}")

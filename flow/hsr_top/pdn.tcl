@@ -15,7 +15,9 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack from the rails to the M7 straps had the same close V6 cuts as the partition grid below (31,132 V6
+# spacing markers, top-signoff-2), so its cuts take the same pitch.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 
 # Default M8 to M9 via arrays break the manufacturing rules, so the cuts are spread.
