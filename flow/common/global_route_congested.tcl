@@ -3,10 +3,11 @@
 # recovery) are called without -allow_congestion, so it stops with GRT-0116
 # wherever overflow is left. This stage routes with the block's
 # GLOBAL_ROUTE_ARGS and reports the overflow and timing. Where no overflow is
-# left it repairs design and setup at global-route parasitics as the stock
-# stage does (power recovery and hold repair left out); where overflow is
-# left, the incremental route after a repair did not end in 45 minutes
-# (part-grt-08), so the repair is left to the ECO stage on the routed database.
+# left, or only a few gcells of it, it repairs design and setup at
+# global-route parasitics as the stock stage does (power recovery and hold
+# repair left out); where more overflow is left, the incremental route after a
+# repair did not end in 45 minutes (part-grt-08), so the repair is left to the
+# ECO stage on the routed database.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -18,7 +19,29 @@ set congestion_report $::env(REPORTS_DIR)/congestion.rpt
 file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
 # The router writes the report only for overflow left after its iterations.
-set overflow [expr {[file exists $congestion_report] && [file size $congestion_report] > 0}]
+# Each of its records ends in a comment with the overflow of one gcell; a
+# record without one counts as more than the bound, so no repair runs.
+set overflow 0
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  set stream [open $congestion_report]
+  set text [read $stream]
+  close $stream
+  set records [regexp -all {violation type:} $text]
+  set counted 0
+  foreach {match cell_overflow} [regexp -all -inline {comment: capacity:\d+ usage:\d+ overflow:(\d+)} $text] {
+    incr overflow $cell_overflow
+    incr counted
+  }
+  if {$records == 0 || $counted != $records} {
+    utl::warn FLW 951 "$congestion_report: $counted overflow comments in $records records"
+    set overflow 1000000
+  }
+}
+# A few gcells of overflow are left to the detailed router, and the repair
+# runs: its incremental routes ended with 2 left (part-route-04), where they
+# did not end in 45 minutes with 1,449 (part-grt-08).
+set overflow_bound 50
+utl::info FLW 952 "overflow left after global route: $overflow (repair runs up to $overflow_bound)"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -33,7 +56,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-if {$overflow} {
+if {$overflow > $overflow_bound} {
   utl::warn FLW 950 "overflow left after global route ($congestion_report): no repair at this stage"
 } else {
   repair_design_helper

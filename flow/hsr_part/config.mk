@@ -143,7 +143,9 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
 # stage does and passes -allow_congestion to every incremental route.
 
 # DETAILED ROUTE
-# The router's first pass took an hour at 8 threads (part-route-02), so the
-# route is bounded at its first four passes (passes 0 to 3); violations left
+# On the congested 50 um band the router's first pass took an hour at 8
+# threads (part-route-02), and four passes left 16,282 violations
+# (part-route-03). The 60 um band routes globally without overflow, so the
+# route is bounded at seven passes (0 to 6), as the top's is; violations left
 # are listed as misses.
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 6
