@@ -12,9 +12,9 @@
 #
 # Static IR drop of the top's grid with each partition's current spread over its supply pins.
 # The solver ties an instance's current to the grid node nearest the middle of each of its pin shapes. The
-# partition's supply pins are M5 straps over its whole height, so all of a partition's current enters the
-# top's grid at the two M6 straps across the partition's middle (top-signoff-2: 122 of 150 mA on VDD of
-# partition 0 through the straps at y = 67.77 and 73.17 um), where inside the partition its grid spreads it
+# partition's supply pins are M5 straps over its whole height, so nearly all of a partition's current enters
+# the top's grid at the M6 straps across the partition's middle (top-signoff-2: 140 of 150 mA on VDD of
+# partition 0 through the straps at y = 62.37 to 73.17 um), where inside the partition its grid spreads it
 # over every strap. Here each supply pin shape of the partition is cut into pieces of IR_SEGMENT, so that
 # every M6 strap crossing the pin takes its share. The drop inside the partition is the partition's own.
 #
