@@ -11,12 +11,20 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# HSR_ECO_REPAIR names the checks repaired: "hold setup" by default. The top
+# repairs hold only, because its setup misses in the flow's single SDC are
+# scan-enable paths timed at the functional period, which sign-off times in
+# shift mode only (top-route-5: -18.2 ps in the flow, none at sign-off).
+set repairs [expr {[env_var_exists_and_non_empty HSR_ECO_REPAIR] ? $::env(HSR_ECO_REPAIR) : "hold setup"}]
+foreach repair $repairs {
+  if {$repair ni {hold setup}} { utl::error FLW 933 "HSR_ECO_REPAIR names $repair, not hold or setup" }
+}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-utl::info FLW 930 "before the ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+utl::info FLW 930 "before the ECO: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps (repairs: $repairs)"
 set eco_results $::env(HSR_ECO_RESULTS)
 file mkdir $eco_results
-if {$setup >= 0 && $hold >= 0} {
+if {("setup" ni $repairs || $setup >= 0) && ("hold" ni $repairs || $hold >= 0)} {
   utl::info FLW 931 "no violation left, so the routed database stands unchanged"
   exit
 }
@@ -40,29 +48,89 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing_helper -hold -setup
+repair_timing_helper {*}[lmap repair $repairs { string cat - $repair }]
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 detailed_placement
 
-# Nets of new or resized cells lose their wires and are routed again.
-set touched 0
+# Nets of new or resized cells are routed again. The incremental global route
+# has already taken the wires off the nets that the repair changed; a wire
+# left on such a net is taken off here.
+set touched {}
+set unwired 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set touched [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr touched
+      incr unwired
     }
   }
 }
-utl::info FLW 932 "$touched nets of new or resized cells routed again"
+utl::info FLW 932 "[dict size $touched] nets of new or resized cells routed again ($unwired still had a wire)"
+
+# The router stopped with DRT-1231 (a pin without an access point) on a
+# scan-enable pin of a register beside the partition's new cells, whose net
+# the repair had not touched (part-route-04). So the nets of every cell whose
+# outline comes within HSR_ECO_NEIGHBOUR um of a new or resized cell are
+# routed again too.
+set reach [expr {round([expr {[env_var_exists_and_non_empty HSR_ECO_NEIGHBOUR] ? $::env(HSR_ECO_NEIGHBOUR) : 1.0}] \
+  * [$block getDbUnitsPerMicron])}]
+set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+set bins [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins "$bx,$by" $inst
+    }
+  }
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]; set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]; set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} continue
+      foreach other [dict get $bins "$bx,$by"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set rerouted 0
+dict for {name other} $neighbours {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 934 "[llength $changed] new or resized cells, [dict size $neighbours] cells within reach, $rerouted more nets routed again"
 global_route -end_incremental -allow_congestion
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+# The routing layers are those of FASTROUTE_TCL. The router's passes are
+# bounded as in the route stage.
+set route_args {}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$route_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -105,3 +105,8 @@ HSR_PART_GDS ?= build/hsr_part/results/asap7/hsr_part/base/6_final.gds
 export ADDITIONAL_GDS = $(HSR_PART_GDS)
 # The partition's register files have no layout of their own, and the merge stops on an empty cell without this.
 export GDS_ALLOW_EMPTY = fake.*
+
+# ECO
+# The top's ECO repairs hold only: its setup misses in the flow's single SDC are scan-enable paths timed at the
+# functional period, which sign-off times in shift mode only (flow/common/eco.tcl).
+export HSR_ECO_REPAIR = hold
