@@ -79,3 +79,7 @@ top-signoff-2,hsr_top,sign-off,-3.9,,5.4,0,11,4912,,complete signoff run on top-
 top-grt-6,hsr_top,global route,,,,0,,,,top on the 130.42 um partition (die 412 x 320.50) from part-grt-10's tree-stage views: floorplan check passes; no overflow; 518 mm; bumps written again (runs/top-grt-6.rst)
 flat-2,both,flat timing,-506.5,-1641508.7,-112.8,,,,,flat timing and clock report on part-route-03 and top-route-5 with both sign-off extractions: partition inputs miss hold at FF by up to 59.4 ps (views lacked the extraction; part_views.sh fixed); insertion 646.0 ps; skew 249.1 ps; IR sum 9.92%; flat_timing.tcl now takes the tree as built (runs/flat-2.rst)
 part-signoff-2,hsr_part,sign-off,-510.2,,-113.6,1449,16282,5383,28153,signoff run again on part-route-03 with --record: figures as part-signoff-1; record row removed (runs/part-signoff-2.rst)
+top-ir-1,hsr_top,IR,,,,,,,,own IR solution of top-signoff-2 with each partition pin cut into 5.4 um pieces: VDD 1.25% VSS 2.23% against sign-off 8.87%/8.22%; sign-off loads each partition at its pins' middles (runs/top-ir-1.rst)
+part-route-04,hsr_part,detailed route,-102.2,,-81.3,1,2741,5403,28164,60 um band from synthesis at 8 threads: grt overflow 1 so the stage now repairs up to 50 (setup -218.4 to -52.0 ps); seven router passes 22840/8700/8768/4401/3570/3032/2741 in 86 min; violations at two channel mouths; upper clock nets detour through the band; ECO stopped (DRT-0509 then DRT-1231) (runs/part-route-04.rst)
+part-signoff-3,hsr_part,sign-off,-102.2,,-81.3,1,2735,5403,28153,signoff run on part-route-04 with --record: 20 pass; routing ir drc lvs slack clocks electrical open; setup -102.2 ps (was -510.2) (runs/part-signoff-3.rst)
+top-route-6,hsr_top,detailed route,-42.0,-72.1,,0,16,,,top on the 60 um band from part-grt-10's tree-stage views: V6 cut pitch in the rail stacks; seven passes 13535/2109/1900/194/38/18/16 in 111 min; final views give the partition 235.8 to 409.8 ps of tree path against 222.4 to 274.1; hold ECO on final views inserted 297 buffers for 4 ps of total and was stopped in its route (runs/top-route-6.rst)
