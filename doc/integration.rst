@@ -1,13 +1,12 @@
 Eastonite-HSR integration notes
 ===============================
 
-Eastonite-HSR is delivered as one hard block, ``hsr_top``, of 412 x 320.50 um in ASAP7 (the committed floorplan;
-the routed top of run top-route-5 measures 412 x 300.52 um on the earlier, shorter partition). It contains six
-placements of the partition ``hsr_part`` and the spine logic, routes signals on M2 to M7 and carries its own power
-mesh on M8 and M9. Rasterizer ports, the ring, the clocks, the resets and scan are on the west edge, and the
-shade-request and kill-mask ports on the east edge. The port formats, handshakes and registers are given in the
-interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). Both levels have been
-routed to GDS and through the sign-off command, which does not yet pass, so the views below are not a release.
+Eastonite-HSR is delivered as one hard block, ``hsr_top``, of 412 x 320.50 um in ASAP7 (run top-route-6). It
+contains six placements of the partition ``hsr_part`` and the spine logic, routes signals on M2 to M7 and carries
+its own power mesh on M8 and M9. Rasterizer ports, the ring, the clocks, the resets and scan are on the west edge,
+and the shade-request and kill-mask ports on the east edge. The port formats, handshakes and registers are given in
+the interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). Both levels have
+been routed to GDS and through the sign-off command, which does not yet pass, so the views below are not a release.
 
 Hand-off views
 --------------
@@ -87,7 +86,11 @@ Power
 takes feed points on its straps under each bump at a pitch of about 45 um or less. The static IR-drop limit of 3% per
 rail applies inside the unit, shared as 0.5% in the partitions and 2.5% in the top, measured from the bump feed
 points. Each macro is counted at 3 mW, about 198 mW for the 66 macros. The drop of the package and the chip grid
-above the bumps is not included. The drop has not been analysed yet.
+above the bumps is not included. On the routed layouts (runs part-signoff-3 and flat-3) the partition's own drop is
+1.06% on VDD and 0.91% on VSS, and the top's, with each partition's current spread over its supply pins, 1.41% and
+2.29%: 2.47% and 3.20% together, so VSS misses the 3% by 0.2 points, at the west end of the spine. The sign-off
+command's own figure for the top (8.13% and 9.76%) loads each partition at the middles of its pins, which puts
+most of a partition's current through three M6 straps (run top-ir-1).
 
 What the chip must hold
 -----------------------

@@ -433,7 +433,7 @@ on the other is about 30 ps.
 =============================================================  ====================================
 budget                                                         value
 =============================================================  ====================================
-published partition latency, pin to sinks (routed, mean)       255 ps SS, 161 ps FF, within 10 ps
+published partition latency, pin to sinks (routed, mean)       308 ps SS, 208 ps FF, within 10 ps
 sink spread inside a partition, flops and SRAM clock pins      at most 35 ps, with the SRAM offset
 spread of arrival at the six partition clock pins              at most 15 ps
 spread of the top's own sinks around their target              at most 10 ps
@@ -452,12 +452,17 @@ spread still misses its budget, from about 70 sinks on a few leaf nets. The top'
 a column, and its own registers are delayed to the partition pin arrival plus the published latency (run top-grt-4,
 with views of the tree database of run part-cts-05).
 
-The first routed partition (run part-route-03) gives a mean latency from the clock pin of 255.4 ps at SS and 161.3 ps
-at FF over 7,035 sinks, read by ``scripts/clock_report.tcl`` on sign-off's extraction, and the table now publishes
-these. Its sinks spread over 186 to 387 ps at SS (200.7 ps) and 123 to 293 ps at FF (170.3 ps), far outside the
-10 ps tolerance and the 35 ps budget, because clock nets that pass the overflowing band edge over the depth channel
-were routed the long way round. The published figure therefore stands only as a mean until the partition routes
-without overflow. The ring clock has its own smaller trunk of the same layout, and
+The first routed partition (run part-route-03, 50 um band) gave a mean latency from the clock pin of 255.4 ps at SS
+and 161.3 ps at FF, with its sinks spread over 200.7 ps at SS, from clock nets routed round that band's overflow. The
+60 um-band partition (run part-route-04) has no such overflow and gives 308.1 ps at SS and 207.6 ps at FF over 7,035
+sinks, read by ``scripts/clock_report.tcl`` on sign-off's extraction, which the table now publishes. Its sinks still
+spread over 240 to 409 ps at SS (173.1 ps) and 143 to 298 ps at FF (154.9 ps), far outside the 10 ps tolerance and
+the 35 ps budget. The cause is the tree's upper levels: a net from a branch buffer in one channel to leaf buffers in
+the neighbouring channels must cross a register-file column, over which M1 to M4 are blocked, so the router takes it
+up into the band and back (``clock_delay_net_314215``: 297 um routed against 139 um of half-perimeter, 186 ps to its
+leaf in the depth channel at FF), while the tree builder and the balance work on estimates without that detour (55
+ps of spread after the tree). The published figure therefore stands only as a mean until the upper levels stay in
+the band and drop into each channel from its mouth. The ring clock has its own smaller trunk of the same layout, and
 ring paths between partitions are closed for hold at both corners.
 
 Partition port budgets

@@ -8,38 +8,41 @@ visible tags of the tile as shade requests. The kit is ASAP7 and the core clock 
 
 ![hsr_top after placement](doc/images/hsr_top_placed.png)
 
-The top after placement (412 x 300.52 um, placement density, from an earlier placement on the 120.42 um partitions): two rows of three partitions, the upper row mirrored so that
-every partition pin faces the spine, which holds the top logic between them.
+The top after placement (412 x 300.52 um, placement density, from an earlier placement on the 120.42 um
+partitions): two rows of three partitions, the upper row mirrored so that every partition pin faces the spine,
+which holds the top logic between them.
 
 **Status: not signed off.** The RTL and its testbench pass, with mutants, coverage and the eight-cycle kill-mask
-check at both levels, and the RTL is frozen. Both levels have GDS and a complete run of the sign-off command: the
-partition's (part-signoff-1, on part-route-03) and the top's (top-signoff-2, on top-route-5, which was built on the
-partition's final views with the pins frozen). The top's function, logic, equivalence, gate-level bench, power,
-structure and macros checks now pass; its slack misses by 3.9 ps on one scan output, and clock slew, electrical,
-routing, LVS, IR, DRC and levels stay open with their figures in `signoff/pending`. The partition of those runs
-(50 um band) keeps a global-route overflow of 1,449 and 16,282 router violations, and its timing is lost to the
-wire's detours (setup -510 ps, hold -114 ps, sink spread 201 ps). A 60 um band routes globally without overflow
-(part-grt-10), and is now the committed floorplan of both levels; it has not yet been routed in detail, and no
-figure of a routed layout below belongs to it. Flat timing, the clock report and the targets have run on the routed
-pair (flat-2). Every open item stands in `signoff/pending`.
+check at both levels, and the RTL is frozen. Both levels of the committed floorplan (60 um band) are routed to GDS
+and have a complete run of the sign-off command: the partition's (part-signoff-3, on part-route-04) and the top's
+(top-signoff-3, on top-route-6, timed with the partition's final views). In flat timing over both routed levels
+every boundary path meets hold at both corners and in both modes, at every position (flat-3); the misses that
+remain lie inside the partition or are local. The partition misses setup by 102 ps at SS and hold by 81 ps at FF,
+its router left 2,741 violations at two channel mouths, and its routed clock tree spreads over 173 ps, because the
+tree's upper levels cross the register-file columns and detour through the band. That spread also sets the skew
+across the levels (231 ps) and the latest insertion (679 ps). The top meets setup, its clock checks pass, and it
+misses hold by 54.5 ps at one scan input of partition 0. Sign-off's IR figure for the top is held as a 'tool:' row
+(the command loads each partition at the middles of its supply pins); the own solution stands in for it. Every
+open item stands in `signoff/pending` with its figure.
 
 ![hsr_part routed](doc/images/hsr_part_routed.png)
 
-The routed partition (123.66 x 120.42 um, 50 um band, part-route-03), from the flow's final report: the band along
+The routed partition (123.66 x 130.42 um, 60 um band, part-route-04), from the flow's final report: the band along
 the spine edge at the top, the six register-file columns below it, and the router's remaining violations as white
-crosses over the depth channel's mouth.
+crosses at the mouths of the depth channel (left) and the queue channel (right).
 
 ![hsr_top routed](doc/images/hsr_top_routed.png)
 
-The routed top (412 x 300.52 um, top-route-5), from the flow's final report: the six partitions as their abstracts,
+The routed top (412 x 320.50 um, top-route-6), from the flow's final report: the six partitions as their abstracts,
 the spine's routing between the rows.
 
 ## Targets
 
 Figures come from the runs named, all on the RTL of commit `1c51c7e`. Runs are listed in `runs/runs.csv` with a
-record of each in `runs/`. The routed figures come from the sign-off command's own extraction (part-signoff-1,
-top-signoff-2) with the typical-only register-file view, on the 50 um-band partition (123.66 x 120.42 um) and the
-top built on it (412 x 300.52 um); the committed floorplan is now the 60 um band, routed so far only globally.
+record of each in `runs/`. The routed figures come from the sign-off command's own extraction (part-signoff-3,
+top-signoff-3) with the typical-only register-file view, on the committed floorplan: the 60 um-band partition
+(123.66 x 130.42 um, part-route-04) and the top on it (412 x 320.50 um, top-route-6). Earlier figures of the 50 um
+band are in the records of part-route-03, top-route-5 and flat-2.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,21 +55,21 @@ top built on it (412 x 300.52 um); the committed floorplan is now the 60 um band
 | partition cells at synthesis | plan 20,000, ceiling 40,000 | 28,164 | part-synth-02 |
 | top cells at synthesis (six partitions) | plan 12,000, ceiling 24,000 | 20,956 | top-synth-3 |
 | unit cells | about 172,000 | about 190,000 at six partitions | part-synth-02, top-synth-3 |
-| partition WNS at SS | within 50 ps of 1.0 ns | 50 um band: -12.6 ps placed, +1.0 ps after the tree, **-510.2 ps routed** (hold -113.6 ps at FF); 60 um band: -23.1 ps at global route after repair | part-place-15, part-cts-07, part-signoff-1, part-grt-10 |
-| top WNS at SS | within 50 ps of 1.0 ns | sign-off slack -3.9 ps (one scan output in `func`), hold +5.4 ps; flow report -18.2 ps | top-signoff-2, top-route-5 |
-| global-route overflow | 0 | partition 1,449 (50 um band, **not met**), 0 with the 60 um band; top 0 | part-grt-08, part-grt-10, top-route-5 |
-| routing violations | 0 | partition 16,282 after four passes, **not met**; top 12 after seven passes, **not met** | part-route-03, top-route-5 |
-| DRC and LVS on the GDS | clean | partition 1,505 deck markers and 120 shorts; top 31,132 V6 spacing markers in its grid and the partitions' markers, 1 VDD-VSS short; **not met** | part-signoff-1, top-signoff-2 |
-| setup and hold flat, with parasitics | met | setup -506.5 ps, hold -52.5 ps at SS and -112.8 ps at FF, inside the partitions; partition inputs miss hold at FF by up to 59.4 ps at every position, **not met** | flat-2 |
-| partition sink spread at SS | 35 ps (plan) | 200.7 ps routed (170.3 ps at FF), **not met**; 54.6 ps after the tree | part-route-03 (clock report), part-cts-06 |
-| partition latency, pin to sinks | published with 10 ps tolerance | 255.4 ps SS, 161.3 ps FF mean, routed; tolerance **not met** | part-route-03 (clock report) |
-| partition clock pin arrival spread | 15 ps (plan) | 4.3 ps (226.4 to 228.5 ps at SS, from the tree stage's timing) | top-route-5 |
-| clock insertion to any flop or SRAM pin | at most 600 ps | 646.0 ps at SS, **not met** (462.0 ps at FF) | flat-2 (clock report) |
-| skew across partitions and top | at most 100 ps | 249.1 ps at SS and 203.9 ps at FF with derates, **not met** | flat-2 (clock report) |
-| hold buffers | under 10% of cell area | partition 3.89%, top 8.39%, unit 4.48% | flat-2 (targets.py on part-route-03, top-route-5) |
-| SLVT cells | at most 35% | partition 16.1%, top 0%, unit 13.9% | flat-2 (targets.py) |
-| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | 9.92% VDD, 9.13% VSS (partition 1.06% + top 8.87% on VDD), **not met** | part-signoff-1, top-signoff-2, flat-2 (targets.py) |
-| channels between partitions | at most 12 um | 9.97 to 10.02 um | flat-2 (targets.py on top-route-5) |
+| partition WNS at SS | within 50 ps of 1.0 ns | -91.2 ps placed, -52.0 ps at global route after repair, **-102.2 ps routed** (303 of 15,676 endpoints); hold -81.3 ps at FF | part-route-04, part-signoff-3 |
+| top WNS at SS | within 50 ps of 1.0 ns | setup met at every corner; hold -54.5 ps at FF at one scan input of partition 0 (3 endpoints) | top-signoff-3 |
+| global-route overflow | 0 | partition 1 gcell (8 after the stage's repair), **not met**; top 0 | part-route-04, top-route-6 |
+| routing violations | 0 | partition 2,741 after seven passes, **not met**; top 16 after seven passes, **not met** | part-route-04, top-route-6 |
+| DRC and LVS on the GDS | clean | partition 237 deck markers (37 of 182 windows) and 124 shorts; top: see `signoff/pending`; **not met** | part-signoff-3, top-signoff-3 |
+| setup and hold flat, with parasitics | met | inside the partitions setup -99.0 ps at SS and hold -81.3 ps at FF, **not met**; every boundary path meets hold at every position: partition inputs +13.8 to +25.4 ps, outputs +31.3 to +37.0 ps, ring +22.1 to +66.9 ps at FF in `func` | flat-3 |
+| partition sink spread at SS | 35 ps (plan) | 173.1 ps routed (154.9 ps at FF), **not met**; 51.1 ps after the tree | part-route-04 (clock report), part-grt-10 |
+| partition latency, pin to sinks | published with 10 ps tolerance | 308.1 ps SS, 207.6 ps FF mean, routed; tolerance **not met** | part-route-04 (clock report) |
+| partition clock pin arrival spread | 15 ps (plan) | 2.0 ps (239.2 to 241.2 ps at SS, from the tree stage's timing) | top-route-6 |
+| clock insertion to any flop or SRAM pin | at most 600 ps | 678.9 ps at SS (derated), **not met** | flat-3 (clock report) |
+| skew across partitions and top | at most 100 ps | 230.9 ps at SS with derates, **not met**; the top's own registers spread 61.3 ps | flat-3 (clock report) |
+| hold buffers | under 10% of cell area | partition 3.90%, top 10.01% (**not met**), unit 4.73% | flat-3 (targets.py on part-route-04, top-route-6) |
+| SLVT cells | at most 35% | partition 16.4%, top 0%, unit 14.1% | flat-3 (targets.py) |
+| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | 2.47% VDD, **3.20% VSS** (partition 1.06% and 0.91% from sign-off, top 1.41% and 2.29% from the own solution that stands in for sign-off's 'tool:' row) | part-signoff-3, flat-3 (`check-ir-top`, targets.py) |
+| channels between partitions | at most 12 um | 9.97 to 10.02 um | flat-3 (targets.py on top-route-6) |
 
 `PARTITIONS` is 6 because six copies come nearest 172,000 cells (seven give about 215,000 and eight about 243,000).
 The throughput goal needs at least seven: the RTL before the issue register gave 1.913 blocks per cycle at six,
@@ -127,43 +130,51 @@ Closed:
   kill-mask check bound into every run.
 - Coverage and mutants at both levels, in CI. Each surviving mutant is explained in the specification.
 - Both Murphi models pass. The message model found a deadlock between the ports, which the interface now rules out.
-- Partition floorplan with a 60 um band, which routes globally without overflow (part-grt-10), the register-file
-  pins on the M4 tracks, and the partition's pins frozen in `flow/hsr_part/pin_placement.tcl`; the own floorplan
-  checks pass on both levels and fail on their bad inputs.
-- Partition clock tree with cloned clock gates and delay set from timed arrivals (spread from 144 to 55 ps at SS
-  after the tree).
-- Both levels routed to GDS with a complete run of the sign-off command (part-signoff-1, top-signoff-2). At the
-  top, function, logic, equivalence, gate-level simulation of every bench run, power, structure, crossings, macros,
-  placement, grid, parasitics, corners, constraints and exceptions pass.
+- Partition floorplan with a 60 um band, the register-file pins on the M4 tracks, and the partition's pins frozen
+  in `flow/hsr_part/pin_placement.tcl`; the own floorplan checks pass on both levels and fail on their bad inputs.
+- Both levels of that floorplan routed to GDS with a complete run of the sign-off command (part-signoff-3,
+  top-signoff-3). At the top, function, logic, equivalence, gate-level simulation of every bench run, power,
+  structure, crossings, placement, grid, parasitics, corners, constraints, exceptions and clocks pass; at the
+  partition, 20 checks pass.
+- Hold across the hierarchy at the boundaries: in flat timing over both routed levels with their extraction, every
+  path from the top into a partition, from a partition to the top and along the ring meets hold at SS and FF, in
+  `func` and `shift`, at every position (flat-3), where flat-2 missed it at every partition input by up to 59.4 ps.
+  The partition's views for the top are written one corner a session with the routed SPEF.
 - Top clock trunks for `clk` and `ring_clk` built by hand, and the top's registers balanced to the partition pins'
-  arrival plus the latency of the partition's final views; the top's power grid to M9 with sign-off's sources under
-  the bumps.
-- Scan chains stitched by location at both levels, each `scan_out` driven by a buffer of its own, and flushed in
-  simulation on the routed netlists of both levels (the top's run reads the partition's netlist into every copy); no
+  arrival plus the latency of the partition's view (pins 239.2 to 241.2 ps at SS); the top's clock checks pass.
+- Scan chains stitched by location at both levels, each `scan_out` driven by a buffer of its own (the top's scan
+  output setup miss of top-signoff-2 is gone), and flushed in simulation on the routed netlists of top-route-5; no
   control output unknown after reset in Icarus, on the RTL and both synthesized netlists.
-- Hold buffers (3.89% partition, 8.39% top), SLVT share and channel widths meet their targets (flat-2).
+- SLVT share and channel widths meet their targets; the partition's and the unit's hold buffers meet theirs (flat-3).
 - RTL frozen at `1c51c7e`, with coverage in CI.
 
 Open (each with its figure in `signoff/pending`):
 
 - Throughput at six partitions (1.9095 against 1.95).
-- The 60 um-band partition has not been routed in detail, nor the top on it (top-grt-6 reached global route without
-  overflow). The global-route stage now repairs setup only: its hold repair did not end there (part-grt-10).
-- The routed partition of this session (50 um band, part-route-03): overflow 1,449, 16,282 router violations,
-  setup -510 ps and hold -114 ps, slew on 1,194 pins, a sink spread of 201 ps, DRC and LVS, all from the wire's
-  detours round the overflow; static IR 1.06% against its 0.5% share, worst at the queue's register files, which
-  one M5 strap of the 5.4 um pitch crosses (a 2.7 um pitch gives each register file three or four, but changes the
-  partition's supply pins, so it waits for the next build of both levels). The ECO stage has not run.
-- The top (top-signoff-2): 3.9 ps of setup at one scan output in `func`; 30 station clock pins at 99 ps of slew,
-  from leaf drivers that the balance swapped to BUFx2 (no longer offered); 2 pins at 321 to 323 ps of slew; 11
-  M3 spacing misses beside the grid's via stacks; 31,132 V6 spacing markers in the top's own grid, whose M2-to-M7
-  connection has no cut pitch; IR 8.87% against 2.5%, because the M8 and M9 mesh does not carry the partitions'
-  register-file power; the level check, which waits for the partition's sign-off.
-- Flat timing (flat-2): the partitions' inputs miss hold at FF by up to 59.4 ps at every position, while the top's
-  repair saw them met. The cause is found: the partition's views for the top were written without the routed
-  extraction, so they gave `blk_data[177]` a hold of 97.6 ps at FF where the extraction gives 217.1 ps;
-  `part_views.sh` now carries the SPEF. Skew across the levels (249.1 ps with derates) and insertion (646.0 ps at
-  SS) follow from the routed partition's sink spread.
+- Partition clock tree (part-route-04): the tree's upper levels cross the register-file columns, where no
+  horizontal layer is free, and the router takes them through the band (`clock_delay_net_314215`: 297.2 um routed
+  against 139.4 um of half-perimeter). The routed sinks spread over 173.1 ps at SS, which gives 305 ps of clock
+  slew on 57 pins, port skew of 95 ps, skew across the levels of 231 ps and insertion of 679 ps. A tree whose upper
+  levels stay in the band and drop into each channel from its mouth is the next change; it has not been tried.
+- Partition routing and timing (part-route-04, part-signoff-3): 2,741 router violations at the mouths of the depth
+  and queue channels (the latter has no soft blockage), hence 124 LVS shorts and the DRC markers; setup -102.2 ps
+  at SS and hold -81.3 ps at FF inside the partition. The ECO stage repaired setup to +0.3 ps and hold to -47.8 ps
+  on the routed database, but its route stopped with DRT-1231, and with the 1 um neighbourhood it would route
+  nearly every net again; no repaired database was written at either level.
+- Partition IR 1.06% against its 0.5% share, worst at the queue's register files, which one M5 strap of the 5.4 um
+  pitch crosses (a 2.7 um pitch would give them three or four, but changes the supply pins; not tried).
+- Top (top-signoff-3): hold -54.5 ps at FF from the port `scan_in[2]` into partition 0's chain (flat timing meets
+  that path: inputs +57.7 ps in `shift` at FF); 16 router markers and 1 VDD-VSS short beside the grid's via stacks
+  at the west edge; one port buffer at 336 ps of slew; the LEF differences of the macros check, since the top was
+  laid out on the partition's tree-stage abstract; hold buffers 10.01% of its cell area; DRC; the level check,
+  which waits for the partition.
+- IR: sign-off's top figure (8.13% VDD, 9.76% VSS) loads each partition at the middles of its supply pins, so it is
+  a 'tool:' row (top-ir-1), and `make check-ir-top` stands in for it: 1.41% and 2.29%, within the top's 2.5%. The
+  sum with the partition is 2.47% on VDD and 3.20% on VSS against 3%; the top's worst VSS node is at the west end
+  of the spine, where the VSS bumps (at the centres of the VDD bumps' squares) do not reach.
 
-The own scripts are in `scripts/` and `flow/checks.mk`; `make check-bad-scripts` feeds each a bad input, and all 15
-cases fail as they must.
+Tool rows: `hsr_top:ir` (above). The own check standing in is `scripts/top_ir.tcl` (`make check-ir-top`), which is
+seen to fail on a bad power table and on a missing database.
+
+The own scripts are in `scripts/` and `flow/checks.mk`; `make check-bad-scripts` feeds each a bad input, and all
+17 cases fail as they must.
