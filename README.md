@@ -107,10 +107,12 @@ is signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP
 | `make -C flow BLOCK=hsr_part synth floorplan place cts route final` | one level's flow, stage by stage, into `build/hsr_part` |
 | `make -C flow BLOCK=hsr_part grt` | the partition's global route alone (an own stage that lets overflow stand and reports it, and repairs slew and setup where none is left), to judge a database before `detail-route` |
 | `make -C flow BLOCK=hsr_part views` | the partition's hand-off views from its final database: LEF, netlist, and Liberty at SS, TT and FF, each corner in a session of its own |
-| `make signoff` | every level to GDS, then the sign-off command on both levels and the own scripts |
+| `make -C flow BLOCK=hsr_top eco` | the ECO stage on a level's routed database: repairs (both at the partition, hold at the top), routes the changed nets and their neighbours' again, and puts the result in place of the final files |
+| `make check-ir-top` | the top's static IR with each partition's current spread over its supply pins, which stands in for sign-off's 'tool:' row |
+| `make signoff` | every level to GDS with the ECO stage, then the sign-off command on both levels and the own scripts |
 | `make check-bad-scripts` | each own script fed a bad input, which it must fail on |
 
-`build/` is made by the flow. `make ci` took 29 minutes on 15 cores (a clean clone of 1b76bcb). Runs repeat at a fixed thread count (`FLOW_JOBS`, default 8, and `JOBS` for the sign-off
+`build/` is made by the flow. `make ci` took 34 minutes on 15 cores (a clean clone of 648f8e0, at low priority beside a sign-off run; 29 minutes alone on 1b76bcb). Runs repeat at a fixed thread count (`FLOW_JOBS`, default 8, and `JOBS` for the sign-off
 command).
 
 ## RTL freeze
