@@ -83,3 +83,5 @@ top-ir-1,hsr_top,IR,,,,,,,,own IR solution of top-signoff-2 with each partition 
 part-route-04,hsr_part,detailed route,-102.2,,-81.3,1,2741,5403,28164,60 um band from synthesis at 8 threads: grt overflow 1 so the stage now repairs up to 50 (setup -218.4 to -52.0 ps); seven router passes 22840/8700/8768/4401/3570/3032/2741 in 86 min; violations at two channel mouths; upper clock nets detour through the band; ECO stopped (DRT-0509 then DRT-1231) (runs/part-route-04.rst)
 part-signoff-3,hsr_part,sign-off,-102.2,,-81.3,1,2735,5403,28153,signoff run on part-route-04 with --record: 20 pass; routing ir drc lvs slack clocks electrical open; setup -102.2 ps (was -510.2) (runs/part-signoff-3.rst)
 top-route-6,hsr_top,detailed route,-42.0,-72.1,,0,16,,,top on the 60 um band from part-grt-10's tree-stage views: V6 cut pitch in the rail stacks; seven passes 13535/2109/1900/194/38/18/16 in 111 min; final views give the partition 235.8 to 409.8 ps of tree path against 222.4 to 274.1; hold ECO on final views inserted 297 buffers for 4 ps of total and was stopped in its route (runs/top-route-6.rst)
+flat-3,both,flat timing,-99.0,-55401.8,-81.3,,,,,flat timing and clock report on part-route-04 and top-route-6 with both sign-off extractions: every boundary path meets hold at every position corner and mode (inputs +13.8 ps at FF); misses inside the partition; insertion 678.9 ps; skew 230.9 ps; top IR spread 1.41%/2.29%; IR sum 2.47%/3.20%; top hold buffers 10.01% (runs/flat-3.rst)
+top-signoff-3,hsr_top,sign-off,21.0,,-54.5,0,16,5109,20950,complete signoff run on top-route-6 with the final views: 19 pass; setup met; hold -54.5 ps at scan_in[2] into partition 0; V6 markers gone; macros fails on the tree-stage abstract; clocks pass (row removed); ir tool row (runs/top-signoff-3.rst)

@@ -3,7 +3,9 @@ top-signoff-3: the sign-off command on the top of the 60 um-band floorplan
 
 ``signoff run signoff/hsr_top.toml -j 6 --record --out build/signoff/hsr_top`` on top-route-6's final database and
 GDS (with part-route-04's GDS merged), with the partition's final views (``part_views.sh 6_final``, each corner in a
-session of its own, with the routed SPEF) and the pending list of top-signoff-2. It took DRC_MINUTES minutes.
+session of its own, with the routed SPEF) and the pending list of top-signoff-2. It took 100 minutes, most of them in the DRC deck. The verdict: SIGNOFF FAIL, 19 checks pass; macros fails (no
+pending row covered it; one does now) and clocks fails only on its pending row, which no longer holds anything and
+is removed; routing, ir, drc, lvs, slack, electrical, levels and goals are open on their rows.
 
 .. code-block:: text
 
@@ -18,7 +20,8 @@ session of its own, with the routed SPEF) and the pending list of top-signoff-2.
    ir          8.13% VDD, 9.76% VSS ('tool:' row; own 1.41%, 2.29%)  8.87%, 8.22%
    macros      FAIL: 11 obstruction differences from the LEF the     pass
                layout was made with
-   drc         DRC_FIGURES
+   drc         68 markers on 278 of 1,386 windows, all inside        V6.S.1-2-3 31,132 in the top's grid,
+               partition 3 (M4.S.2 38, M5.S.2 14, V4 12, M4.AUX 4)   and the partition's markers
    levels      the partition's own run is not a pass                 the same
 
 Clocks pass now that the clock balance offers no BUFx2 or BUFx3 leaf driver, and the scan-output setup miss is gone
@@ -28,4 +31,7 @@ been traced. The macros check compares the final LEF with the abstract that the 
 tree-stage one of part-grt-10: same pins, other obstruction outlines. Its row in ``signoff/pending`` says so;
 ``make signoff`` builds the top on the final views.
 
-Figures written to ``runs/signoff.csv`` by ``--record``: RECORD_FIGURES.
+Figures written to ``runs/signoff.csv`` by ``--record``: setup slack +21.0 ps, hold slack -54.5 ps, power 650.1 mW,
+wire 457,250 um, cell area 5,109.2 um2, die 132,050 um2, 29,706 timed endpoints, 20,950 cells at synthesis.
+
+The V6 spacing markers of top-signoff-2 are gone: the grid's rail stacks now take the cut pitch.

@@ -59,7 +59,7 @@ band are in the records of part-route-03, top-route-5 and flat-2.
 | top WNS at SS | within 50 ps of 1.0 ns | setup met at every corner; hold -54.5 ps at FF at one scan input of partition 0 (3 endpoints) | top-signoff-3 |
 | global-route overflow | 0 | partition 1 gcell (8 after the stage's repair), **not met**; top 0 | part-route-04, top-route-6 |
 | routing violations | 0 | partition 2,741 after seven passes, **not met**; top 16 after seven passes, **not met** | part-route-04, top-route-6 |
-| DRC and LVS on the GDS | clean | partition 237 deck markers (37 of 182 windows) and 124 shorts; top: see `signoff/pending`; **not met** | part-signoff-3, top-signoff-3 |
+| DRC and LVS on the GDS | clean | partition 237 deck markers (37 of 182 windows) and 124 shorts; top 68 markers (278 of 1,386 windows), all inside a partition's layout at its routing violations, and 1 VDD-VSS short; the top grid's 31,132 V6 markers are gone; **not met** | part-signoff-3, top-signoff-3 |
 | setup and hold flat, with parasitics | met | inside the partitions setup -99.0 ps at SS and hold -81.3 ps at FF, **not met**; every boundary path meets hold at every position: partition inputs +13.8 to +25.4 ps, outputs +31.3 to +37.0 ps, ring +22.1 to +66.9 ps at FF in `func` | flat-3 |
 | partition sink spread at SS | 35 ps (plan) | 173.1 ps routed (154.9 ps at FF), **not met**; 51.1 ps after the tree | part-route-04 (clock report), part-grt-10 |
 | partition latency, pin to sinks | published with 10 ps tolerance | 308.1 ps SS, 207.6 ps FF mean, routed; tolerance **not met** | part-route-04 (clock report) |
@@ -145,7 +145,8 @@ Closed:
 - Top clock trunks for `clk` and `ring_clk` built by hand, and the top's registers balanced to the partition pins'
   arrival plus the latency of the partition's view (pins 239.2 to 241.2 ps at SS); the top's clock checks pass.
 - Scan chains stitched by location at both levels, each `scan_out` driven by a buffer of its own (the top's scan
-  output setup miss of top-signoff-2 is gone), and flushed in simulation on the routed netlists of top-route-5; no
+  output setup miss of top-signoff-2 is gone), and flushed in simulation on the routed netlists (the partition's of
+  part-route-04 in flat-3, the top's of top-route-5); no
   control output unknown after reset in Icarus, on the RTL and both synthesized netlists.
 - SLVT share and channel widths meet their targets; the partition's and the unit's hold buffers meet theirs (flat-3).
 - RTL frozen at `1c51c7e`, with coverage in CI.
@@ -168,8 +169,8 @@ Open (each with its figure in `signoff/pending`):
 - Top (top-signoff-3): hold -54.5 ps at FF from the port `scan_in[2]` into partition 0's chain (flat timing meets
   that path: inputs +57.7 ps in `shift` at FF); 16 router markers and 1 VDD-VSS short beside the grid's via stacks
   at the west edge; one port buffer at 336 ps of slew; the LEF differences of the macros check, since the top was
-  laid out on the partition's tree-stage abstract; hold buffers 10.01% of its cell area; DRC; the level check,
-  which waits for the partition.
+  laid out on the partition's tree-stage abstract; hold buffers 10.01% of its cell area; 68 DRC markers, all inside
+  the partition's layout; the level check, which waits for the partition.
 - IR: sign-off's top figure (8.13% VDD, 9.76% VSS) loads each partition at the middles of its supply pins, so it is
   a 'tool:' row (top-ir-1), and `make check-ir-top` stands in for it: 1.41% and 2.29%, within the top's 2.5%. The
   sum with the partition is 2.47% on VDD and 3.20% on VSS against 3%; the top's worst VSS node is at the west end
