@@ -45,7 +45,7 @@ again the nets of every cell within 1 um of a new or resized cell; a third start
 (4 threads) found 1,636 such cells, 18,499 cells within reach and 19,733 more nets, nearly a full route, and was
 stopped for time before its router's first pass. A fourth start in such a copy at 8 threads got through the
 router's first pass without DRT-1231, leaving 48,375 violations, and was stopped for time in the second pass (an
-minutes in all). No repaired database was written, so the views, the top and
+hour in all). No repaired database was written, so the views, the top and
 part-signoff-3 read the routed database as the route stage left it.
 
 Where the violations are
