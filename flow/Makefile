@@ -65,6 +65,12 @@ grt:
 	$(call need,4_cts.odb)
 	$(if $(GRT_SCRIPT),$(ORFS) run RUN_SCRIPT=$(GRT_SCRIPT) RUN_LOG_NAME_STEM=5_1_grt,$(ORFS) do-5_1_grt)
 
+# The clock tree on global-route parasitics (flow/common/report_grt_clock.tcl), to judge it before detailed routing.
+.PHONY: grt-clock
+grt-clock:
+	$(call need,$${HSR_CLOCK_REPORT_STAGE:-5_1_grt}.odb)
+	$(ORFS) run RUN_SCRIPT=flow/common/report_grt_clock.tcl RUN_LOG_NAME_STEM=grt_clock
+
 detail-route:
 	$(call need,5_1_grt.odb)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -85,3 +85,6 @@ part-signoff-3,hsr_part,sign-off,-102.2,,-81.3,1,2735,5403,28153,signoff run on 
 top-route-6,hsr_top,detailed route,-42.0,-72.1,,0,16,,,top on the 60 um band from part-grt-10's tree-stage views: V6 cut pitch in the rail stacks; seven passes 13535/2109/1900/194/38/18/16 in 111 min; final views give the partition 235.8 to 409.8 ps of tree path against 222.4 to 274.1; hold ECO on final views inserted 297 buffers for 4 ps of total and was stopped in its route (runs/top-route-6.rst)
 flat-3,both,flat timing,-99.0,-55401.8,-81.3,,,,,flat timing and clock report on part-route-04 and top-route-6 with both sign-off extractions: every boundary path meets hold at every position corner and mode (inputs +13.8 ps at FF); misses inside the partition; insertion 678.9 ps; skew 230.9 ps; top IR spread 1.41%/2.29%; IR sum 2.47%/3.20%; top hold buffers 10.01% (runs/flat-3.rst)
 top-signoff-3,hsr_top,sign-off,21.0,,-54.5,0,16,5109,20950,complete signoff run on top-route-6 with the final views: 19 pass; setup met; hold -54.5 ps at scan_in[2] into partition 0; V6 markers gone; macros fails on the tree-stage abstract; clocks pass (row removed); ir tool row (runs/top-signoff-3.rst)
+part-cts-07,hsr_part,global route,-42.3,-1003.0,-10.7,0,,,,channel clock entries from part-route-04's placement: clk spread at SS on global-route parasitics 64.1 ps (was 174.9); tree-stage hold buffers 21 (was 1360); mean latency +32 ps; adopted (runs/part-cts-07.rst)
+part-place-13,hsr_part,global route,,,,1072,,,,soft blockage 12 um over the queue channel's mouth: band overflowed (1072) and the stage did not repair; not adopted (runs/part-place-13.rst)
+part-cts-08,hsr_part,cts,1.8,0.0,7.1,,,,,channel entries moved onto a buffer of their own on the port's net: port stage 41.2 ps (was 27.5) and target 402.4 ps (was 386.3); latest sinks are gated band flops; not adopted (runs/part-cts-08.rst)

@@ -65,3 +65,19 @@ if {$mouth_depth > 0} {
     [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $band] [ord::dbu_to_microns $x_max] \
     [ord::dbu_to_microns [expr {$band + $mouth_depth}]]]
 }
+
+# The queue channel's mouth held the other cluster of the router's violations
+# (part-route-04), so it may take a blockage of its own, over the channel's
+# width alone.
+set mouth_depth [ord::microns_to_dbu $::env(HSR_QUEUE_MOUTH_DEPTH)]
+if {$mouth_depth > 0} {
+  set west [lindex [dict get $columns [lindex $edges 4]] 0]
+  set east [lindex [dict get $columns [lindex $edges 5]] 0]
+  set x_min [expr {[[$west getBBox] xMax] + $keepout}]
+  set x_max [expr {[[$east getBBox] xMin] - $keepout}]
+  set mouth [odb::dbBlockage_create $block $x_min $band $x_max [expr {$band + $mouth_depth}]]
+  $mouth setSoft
+  utl::info FLW 907 [format "soft blockage over the queue channel's mouth: %.2f %.2f %.2f %.2f um" \
+    [ord::dbu_to_microns $x_min] [ord::dbu_to_microns $band] [ord::dbu_to_microns $x_max] \
+    [ord::dbu_to_microns [expr {$band + $mouth_depth}]]]
+}

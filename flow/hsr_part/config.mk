@@ -102,6 +102,8 @@ export HSR_CHANNEL_UNITS            = {u_depth_test/* $(HSR_ISSUE_DEPTHS)} {u_ta
 export HSR_CHANNEL_KEEPOUT          = 1.08
 # Depth of the soft blockage above the depth channel's mouth (channels.tcl), in um.
 export HSR_MOUTH_DEPTH              = 12
+# Depth of the same blockage over the queue channel's mouth, in um (0: none).
+export HSR_QUEUE_MOUTH_DEPTH       ?= 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BLOCK_DIR)/channels.tcl
 export PRE_DETAIL_PLACE_TCL         = $(BLOCK_DIR)/pre_detail_place.tcl
 export HSR_CHANNEL_OWNERS           = {u_depth_test/* u_depth?/* $(HSR_ISSUE_DEPTHS)} \
@@ -122,6 +124,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root
                                 -macro_clustering_max_diameter 15 -apply_ndr none
 export HSR_CLOCK_GATE_CELL    = ICGx2_ASAP7_75t_L
 export HSR_CLOCK_GATE_FANOUT  = 48
+# Each channel's sinks hang on an entry buffer at its mouth (pre_cts.tcl).
+export HSR_CLOCK_ENTRY_CELL   = BUFx12f_ASAP7_75t_L
+export HSR_CLOCK_ENTRY_CLOCKS = clk ring_clk
 export HSR_SRAM_CLOCK_LEAD    = 20
 export HOLD_SLACK_MARGIN      = 10
 # Buffer removal would take out the band buffers of the channel crossings.
