@@ -59,5 +59,18 @@ for corner in slow typ fast; do
       python3 flow/hsr_top/part_latency.py $views/hsr_part_$corner.lib clk $latency 2.26 ;;
   esac
 done
-cp $results/hsr_part.lef $views/hsr_part.lef
+# The abstract bloats each occupied layer to the outline of the stage's shapes, which grows at the last stages with
+# the fill and the edge wires (1.056 to 0.025 um from the west edge between 4_cts and 6_final), so a top laid out on
+# an early abstract differed from the final one in every obstruction (top-signoff-3). Every obstruction is written
+# as the partition's whole outline instead, which covers the shapes of any stage, so the abstracts of all stages
+# are the same and the top may be laid out before the partition is routed.
+awk '
+  /^ *SIZE / { width = $2; height = $4 }
+  /^ *OBS/ { obs = 1 }
+  obs && /^ *END/ { obs = 0 }
+  obs && /^ *RECT/ { if (width == "") { print "part_views: no SIZE before OBS" > "/dev/stderr"; exit 1 }
+                     print "     RECT  0 0 " width " " height " ;"; rects++; next }
+  { print }
+  END { if (!rects) { print "part_views: no obstruction in the abstract" > "/dev/stderr"; exit 1 } }
+' $results/hsr_part.lef > $views/hsr_part.lef
 echo "part_views: $stage views of hsr_part in $views"
