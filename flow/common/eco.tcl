@@ -78,8 +78,10 @@ utl::info FLW 932 "[dict size $touched] nets of new or resized cells routed agai
 # scan-enable pin of a register beside the partition's new cells, whose net
 # the repair had not touched (part-route-04). So the nets of every cell whose
 # outline comes within HSR_ECO_NEIGHBOUR um of a new or resized cell are
-# routed again too.
-set reach [expr {round([expr {[env_var_exists_and_non_empty HSR_ECO_NEIGHBOUR] ? $::env(HSR_ECO_NEIGHBOUR) : 1.0}] \
+# routed again too. At 1 um that was 19,733 more nets and 48,375 violations
+# after the router's first pass, so the default takes only the cells that
+# touch a changed one, and the route is retried on a DRT-1231 (below).
+set reach [expr {round([expr {[env_var_exists_and_non_empty HSR_ECO_NEIGHBOUR] ? $::env(HSR_ECO_NEIGHBOUR) : 0.0}] \
   * [$block getDbUnitsPerMicron])}]
 set bin [expr {10 * [$block getDbUnitsPerMicron]}]
 set bins [dict create]
@@ -130,7 +132,42 @@ set route_args {}
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$route_args
+# A DRT-1231 names a pin that has lost its access point beside the new
+# cells, on a net that was not routed again. The wires of that cell's nets go
+# too and the route starts again, as 'signoff help closing' advises, up to
+# HSR_ECO_ROUTE_TRIES times; the router writes nothing to the database before
+# it ends, so each try starts from the same wires.
+set tries [expr {[env_var_exists_and_non_empty HSR_ECO_ROUTE_TRIES] ? $::env(HSR_ECO_ROUTE_TRIES) : 8}]
+set route_command [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 {*}$route_args]
+for {set try 1} {1} {incr try} {
+  set route_log $::env(REPORTS_DIR)/eco_route_$try.log
+  if {![catch {tee -file $route_log $route_command} message]} {
+    break
+  }
+  set stream [open $route_log]
+  set text [read $stream]
+  close $stream
+  if {![string match *DRT-1231* $message] || $try >= $tries
+      || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    utl::error FLW 935 "eco.tcl: the route stopped on try $try: $message"
+  }
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 936 "eco.tcl: DRT-1231 names $pin, whose cell is not in the database"
+  }
+  set unwired 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+  utl::info FLW 937 "route try $try stopped with DRT-1231 at $pin: $unwired nets of [$inst getName] routed again"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
