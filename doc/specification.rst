@@ -416,6 +416,13 @@ clock pins and the station's registers. The partition's clock pin sits at the mi
 partition builds its own tree from it (Block partitioning and pin assignment, section 4.1). Clock buffers are LVT, and
 clock wires are estimated on M5 and above.
 
+Inside the partition the register-file columns block M1 to M4 below the band and nothing may route above M5, so a
+clock net that joins two channels, or a channel and the band, can only run up through the band and back. The
+partition's tree therefore has one region per channel and one for the band: each channel's flops and clock gates
+hang on an entry buffer at the channel's mouth, whose own tree stays inside the channel, and the root tree joins only
+the band's sinks and the three entries. Clock gates are cloned by region before they are cloned by fan-out, so no
+gate's branch leaves its region either.
+
 The longest path from the clock port to a partition pin is about 360 um of wire (206 um of trunk, 134 um to an outer
 column, 20 um of branch), against 430 um on the planned die of eight partitions. Repeated about every 60 um by LVT
 buffers of about 35 ps at SS, it takes about 240 ps. With about 200 ps inside the partition the insertion is planned
@@ -433,7 +440,7 @@ on the other is about 30 ps.
 =============================================================  ====================================
 budget                                                         value
 =============================================================  ====================================
-published partition latency, pin to sinks (routed, mean)       308 ps SS, 208 ps FF, within 10 ps
+published partition latency, pin to sinks (routed, mean)       348 ps SS, 214 ps FF, within 10 ps
 sink spread inside a partition, flops and SRAM clock pins      at most 35 ps, with the SRAM offset
 spread of arrival at the six partition clock pins              at most 15 ps
 spread of the top's own sinks around their target              at most 10 ps
@@ -454,15 +461,18 @@ with views of the tree database of run part-cts-05).
 
 The first routed partition (run part-route-03, 50 um band) gave a mean latency from the clock pin of 255.4 ps at SS
 and 161.3 ps at FF, with its sinks spread over 200.7 ps at SS, from clock nets routed round that band's overflow. The
-60 um-band partition (run part-route-04) has no such overflow and gives 308.1 ps at SS and 207.6 ps at FF over 7,035
-sinks, read by ``scripts/clock_report.tcl`` on sign-off's extraction, which the table now publishes. Its sinks still
-spread over 240 to 409 ps at SS (173.1 ps) and 143 to 298 ps at FF (154.9 ps), far outside the 10 ps tolerance and
-the 35 ps budget. The cause is the tree's upper levels: a net from a branch buffer in one channel to leaf buffers in
-the neighbouring channels must cross a register-file column, over which M1 to M4 are blocked, so the router takes it
-up into the band and back (``clock_delay_net_314215``: 297 um routed against 139 um of half-perimeter, 186 ps to its
-leaf in the depth channel at FF), while the tree builder and the balance work on estimates without that detour (55
-ps of spread after the tree). The published figure therefore stands only as a mean until the upper levels stay in
-the band and drop into each channel from its mouth. The ring clock has its own smaller trunk of the same layout, and
+60 um-band partition (run part-route-04) has no such overflow and gave 308.1 ps at SS and 207.6 ps at FF, but its
+sinks spread over 240 to 409 ps at SS (173.1 ps). The cause was the tree's upper levels: a net from a branch buffer
+in one channel to leaf buffers in the neighbouring channels must cross a register-file column, over which M1 to M4
+are blocked, so the router took it up into the band and back (``clock_delay_net_314215``: 297 um routed against 139
+um of half-perimeter, 186 ps to its leaf in the depth channel at FF), while the tree builder and the balance work on
+estimates without that detour (55 ps of spread after the tree). With a clock entry at each channel's mouth (run
+part-cts-07; see above) the routed partition (run part-route-05) gives a mean of 348.0 ps at SS and 214.0 ps at FF
+over 7,035 sinks, read by ``scripts/clock_report.tcl`` on sign-off's extraction, which the table now publishes. Its
+flops lie between 311.1 and 389.9 ps at SS, and all its sinks spread over 90.5 ps at SS and 64.5 ps at FF: half the
+spread before, but still outside the 10 ps tolerance and the 35 ps budget. The mean rose by 40 ps, because the
+balance delays the band's ungated registers to meet the gated and channel paths, each of which runs through two
+trees (run part-cts-08). The ring clock has its own smaller trunk of the same layout, and
 ring paths between partitions are closed for hold at both corners.
 
 Partition port budgets

@@ -88,3 +88,5 @@ top-signoff-3,hsr_top,sign-off,21.0,,-54.5,0,16,5109,20950,complete signoff run 
 part-cts-07,hsr_part,global route,-42.3,-1003.0,-10.7,0,,,,channel clock entries from part-route-04's placement: clk spread at SS on global-route parasitics 64.1 ps (was 174.9); tree-stage hold buffers 21 (was 1360); mean latency +32 ps; adopted (runs/part-cts-07.rst)
 part-place-13,hsr_part,global route,,,,1072,,,,soft blockage 12 um over the queue channel's mouth: band overflowed (1072) and the stage did not repair; not adopted (runs/part-place-13.rst)
 part-cts-08,hsr_part,cts,1.8,0.0,7.1,,,,,channel entries moved onto a buffer of their own on the port's net: port stage 41.2 ps (was 27.5) and target 402.4 ps (was 386.3); latest sinks are gated band flops; not adopted (runs/part-cts-08.rst)
+part-route-05,hsr_part,detailed route,-115.8,,-19.9,0,4067,5459,28153,part-cts-07 routed at 8 threads: seven passes 24673/10736/10378/6101/4761/4302/4067 in 103 min; violations grew at the queue channel's mouth; sink spread 90.5 ps at SS (was 173.1); clock slew over 60 ps on 3 pins (was 57); port skew 15.1 ps passes; ECO repaired to +0.4/+10.0 ps but its route was stopped for time after four passes (runs/part-route-05.rst)
+part-signoff-5,hsr_part,sign-off,-115.8,,-19.9,0,4050,5459,28153,signoff run on part-route-05 with --record (part-signoff-4 the same without): SIGNOFF OPEN; 20 pass; routing ir drc lvs slack clocks electrical open; 179 LVS shorts; 314 DRC markers on 37 windows (runs/part-route-05.rst)
