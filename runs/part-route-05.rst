@@ -20,7 +20,7 @@ part-cts-07 placed the queue channel's clock entry and its first tree buffers am
 The depth channel's mouth has about as many as before (x 20 to 40 um, y 70 to 80 um: 379 against 376).
 
 Sign-off (part-signoff-4, part-signoff-5)
-----------------------------------------
+-----------------------------------------
 
 ``signoff run signoff/hsr_part.toml -j 3 -D results=build/part_pre_eco --out build/signoff_pre/hsr_part`` on a copy
 of the final files (53 minutes beside the two routes): SIGNOFF FAIL, 20 checks pass; routing, ir, drc, lvs, slack,
