@@ -90,3 +90,5 @@ part-place-13,hsr_part,global route,,,,1072,,,,soft blockage 12 um over the queu
 part-cts-08,hsr_part,cts,1.8,0.0,7.1,,,,,channel entries moved onto a buffer of their own on the port's net: port stage 41.2 ps (was 27.5) and target 402.4 ps (was 386.3); latest sinks are gated band flops; not adopted (runs/part-cts-08.rst)
 part-route-05,hsr_part,detailed route,-115.8,,-19.9,0,4067,5459,28153,part-cts-07 routed at 8 threads: seven passes 24673/10736/10378/6101/4761/4302/4067 in 103 min; violations grew at the queue channel's mouth; sink spread 90.5 ps at SS (was 173.1); clock slew over 60 ps on 3 pins (was 57); port skew 15.1 ps passes; ECO repaired to +0.4/+10.0 ps but its route was stopped for time after four passes (runs/part-route-05.rst)
 part-signoff-5,hsr_part,sign-off,-115.8,,-19.9,0,4050,5459,28153,signoff run on part-route-05 with --record (part-signoff-4 the same without): SIGNOFF OPEN; 20 pass; routing ir drc lvs slack clocks electrical open; 179 LVS shorts; 314 DRC markers on 37 windows (runs/part-route-05.rst)
+top-route-7,hsr_top,detailed route,13.2,,-6.1,0,25,,,top from synthesis on part-cts-07's global-route views with the outline abstract: partition pins 202.1-204.6 ps; own sinks 548.0 ps against 548.4; 6635+285 hold buffers; seven passes 12719/2161/1714/154/32/26/25 in 133 min (runs/top-route-7.rst)
+top-signoff-4,hsr_top,sign-off,3.3,,2.8,0,18,,,signoff run --only the layout and timing checks on top-route-7 with part-route-05's final views (no drc or ir, not recorded): slack met everywhere; macros pass; clocks pass; 44 scan-enable pins over 320 ps; 14 shorts, 1 VDD-VSS LVS short (runs/top-route-7.rst)
