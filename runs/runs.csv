@@ -92,3 +92,4 @@ part-route-05,hsr_part,detailed route,-115.8,,-19.9,0,4067,5459,28153,part-cts-0
 part-signoff-5,hsr_part,sign-off,-115.8,,-19.9,0,4050,5459,28153,signoff run on part-route-05 with --record (part-signoff-4 the same without): SIGNOFF OPEN; 20 pass; routing ir drc lvs slack clocks electrical open; 179 LVS shorts; 314 DRC markers on 37 windows (runs/part-route-05.rst)
 top-route-7,hsr_top,detailed route,13.2,,-6.1,0,25,,,top from synthesis on part-cts-07's global-route views with the outline abstract: partition pins 202.1-204.6 ps; own sinks 548.0 ps against 548.4; 6635+285 hold buffers; seven passes 12719/2161/1714/154/32/26/25 in 133 min (runs/top-route-7.rst)
 top-signoff-4,hsr_top,sign-off,3.3,,2.8,0,18,,,signoff run --only the layout and timing checks on top-route-7 with part-route-05's final views (no drc or ir, not recorded): slack met everywhere; macros pass; clocks pass; 44 scan-enable pins over 320 ps; 14 shorts, 1 VDD-VSS LVS short (runs/top-route-7.rst)
+flat-4,both,flat timing,-129.5,-75025.1,-20.6,,,,,flat timing and clock report on part-route-05 and top-route-7: every boundary path meets hold at every position corner and mode (inputs +23.8 ps at FF); worst setup on scan_in ports into partition chains (view disagrees); insertion 625.0 ps; skew 146.9 ps; top hold buffers 9.93%; IR sum 2.50%/3.21% (runs/flat-4.rst)
