@@ -53,9 +53,11 @@ reset alone leaves traffic running. The chip's tree must balance its sinks near 
 which is reported with the views. Paths between ``clk`` and ``ring_clk`` inside the unit are constrained as
 asynchronous crossings with a maximum delay and need nothing from the chip.
 
-No partition port latency is published yet. The first partition tree gives 320 ps at SS and 191 ps at FF from the
-clock pin to the flops, with 131 ps of sink spread at SS (run part-cts-03), which is too wide to publish with a
-tolerance.
+The partition's latency from its clock pin is published in the specification's clock budget table: 348 ps at SS
+and 214 ps at FF on the mean, routed (run part-route-05), with its sinks still spread over 90.5 ps at SS, outside
+the 10 ps tolerance. The unit's insertion from ``clk`` to its latest flop is 625.0 ps at SS with the late derate and
+406.7 ps at FF (run flat-4); the chip's tree should take the unit's own figure from its clock report rather than
+these, until the unit passes sign-off.
 
 Port budgets
 ------------

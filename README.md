@@ -13,36 +13,44 @@ partitions): two rows of three partitions, the upper row mirrored so that every 
 which holds the top logic between them.
 
 **Status: not signed off.** The RTL and its testbench pass, with mutants, coverage and the eight-cycle kill-mask
-check at both levels, and the RTL is frozen. Both levels of the committed floorplan (60 um band) are routed to GDS
-and have a complete run of the sign-off command: the partition's (part-signoff-3, on part-route-04) and the top's
-(top-signoff-3, on top-route-6, timed with the partition's final views). In flat timing over both routed levels
-every boundary path meets hold at both corners and in both modes, at every position (flat-3); the misses that
-remain lie inside the partition or are local. The partition misses setup by 102 ps at SS and hold by 81 ps at FF,
-its router left 2,741 violations at two channel mouths, and its routed clock tree spreads over 173 ps, because the
-tree's upper levels cross the register-file columns and detour through the band. That spread also sets the skew
-across the levels (231 ps) and the latest insertion (679 ps). The top meets setup, its clock checks pass, and it
-misses hold by 54.5 ps at one scan input of partition 0. Sign-off's IR figure for the top is held as a 'tool:' row
-(the command loads each partition at the middles of its supply pins); the own solution stands in for it. Every
-open item stands in `signoff/pending` with its figure.
+check at both levels, and the RTL is frozen. Both levels of the committed floorplan (60 um band) are routed to GDS.
+The partition's clock tree now enters each channel at its mouth, so that no clock net crosses a register-file
+column: its routed sinks spread over 90.5 ps at SS instead of 173.1 ps, and hold inside it is -19.9 ps at FF on 31
+endpoints instead of -81.3 ps on 2,253 (part-route-05, part-signoff-5, a complete run of the sign-off command). The
+top, rebuilt on that partition, meets setup and hold at every corner in both modes on the partition's final views,
+and its abstract check passes (top-signoff-4, a run of the layout and timing checks; its DRC deck and IR check were
+not rerun). In flat timing over both routed levels every boundary path meets hold at both corners and in both
+modes, at every position (flat-4). Still open: the partition's setup (-115.8 ps at SS), its router's 4,067
+violations at the queue channel's mouth and the LVS shorts and DRC markers they make, the sink spread against its
+35 ps budget, skew across the levels (146.9 ps against 100 ps) and insertion (625.0 ps against 600 ps). Sign-off's
+IR figure for the top is held as a 'tool:' row (the command loads each partition at the middles of its supply
+pins); the own solution stands in for it. Every open item stands in `signoff/pending` with its figure.
 
 ![hsr_part routed](doc/images/hsr_part_routed.png)
 
-The routed partition (123.66 x 130.42 um, 60 um band, part-route-04), from the flow's final report: the band along
+The routed partition (123.66 x 130.42 um, 60 um band, part-route-05), from the flow's final report: the band along
 the spine edge at the top, the six register-file columns below it, and the router's remaining violations as white
 crosses at the mouths of the depth channel (left) and the queue channel (right).
 
+![hsr_part clock nets](doc/images/hsr_part_clocks.png)
+
+The same partition's clock nets (part-route-05): the root tree in the band, and one tree inside each of the three
+channels between the column pairs, entered from the channel's mouth.
+
 ![hsr_top routed](doc/images/hsr_top_routed.png)
 
-The routed top (412 x 320.50 um, top-route-6), from the flow's final report: the six partitions as their abstracts,
+The routed top (412 x 320.50 um, top-route-7), from the flow's final report: the six partitions as their abstracts,
 the spine's routing between the rows.
 
 ## Targets
 
 Figures come from the runs named, all on the RTL of commit `1c51c7e`. Runs are listed in `runs/runs.csv` with a
-record of each in `runs/`. The routed figures come from the sign-off command's own extraction (part-signoff-3,
-top-signoff-3) with the typical-only register-file view, on the committed floorplan: the 60 um-band partition
-(123.66 x 130.42 um, part-route-04) and the top on it (412 x 320.50 um, top-route-6). Earlier figures of the 50 um
-band are in the records of part-route-03, top-route-5 and flat-2.
+record of each in `runs/`. The routed figures come from the sign-off command's own extraction (part-signoff-5,
+top-signoff-4) with the typical-only register-file view, on the committed floorplan: the 60 um-band partition with
+channel clock entries (123.66 x 130.42 um, part-route-05) and the top on it (412 x 320.50 um, top-route-7). The top's
+DRC figures are those of top-signoff-3 on top-route-6, since top-signoff-4 ran without the DRC deck. Earlier figures
+of the 50 um band are in the records of part-route-03, top-route-5 and flat-2, and of the 60 um band before the
+channel clock entries in part-route-04, top-route-6 and flat-3.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,21 +63,21 @@ band are in the records of part-route-03, top-route-5 and flat-2.
 | partition cells at synthesis | plan 20,000, ceiling 40,000 | 28,164 | part-synth-02 |
 | top cells at synthesis (six partitions) | plan 12,000, ceiling 24,000 | 20,956 | top-synth-3 |
 | unit cells | about 172,000 | about 190,000 at six partitions | part-synth-02, top-synth-3 |
-| partition WNS at SS | within 50 ps of 1.0 ns | -91.2 ps placed, -52.0 ps at global route after repair, **-102.2 ps routed** (303 of 15,676 endpoints); hold -81.3 ps at FF | part-route-04, part-signoff-3 |
-| top WNS at SS | within 50 ps of 1.0 ns | setup met at every corner; hold -54.5 ps at FF at one scan input of partition 0 (3 endpoints) | top-signoff-3 |
-| global-route overflow | 0 | partition 1 gcell (8 after the stage's repair), **not met**; top 0 | part-route-04, top-route-6 |
-| routing violations | 0 | partition 2,741 after seven passes, **not met**; top 16 after seven passes, **not met** | part-route-04, top-route-6 |
-| DRC and LVS on the GDS | clean | partition 237 deck markers (37 of 182 windows) and 124 shorts; top 68 markers (278 of 1,386 windows), all inside a partition's layout at its routing violations, and 1 VDD-VSS short; the top grid's 31,132 V6 markers are gone; **not met** | part-signoff-3, top-signoff-3 |
-| setup and hold flat, with parasitics | met | inside the partitions setup -99.0 ps at SS and hold -81.3 ps at FF, **not met**; every boundary path meets hold at every position: partition inputs +13.8 to +25.4 ps, outputs +31.3 to +37.0 ps, ring +22.1 to +66.9 ps at FF in `func` | flat-3 |
-| partition sink spread at SS | 35 ps (plan) | 173.1 ps routed (154.9 ps at FF), **not met**; 51.1 ps after the tree | part-route-04 (clock report), part-grt-10 |
-| partition latency, pin to sinks | published with 10 ps tolerance | 308.1 ps SS, 207.6 ps FF mean, routed; tolerance **not met** | part-route-04 (clock report) |
-| partition clock pin arrival spread | 15 ps (plan) | 2.0 ps (239.2 to 241.2 ps at SS, from the tree stage's timing) | top-route-6 |
-| clock insertion to any flop or SRAM pin | at most 600 ps | 678.9 ps at SS (derated), **not met** | flat-3 (clock report) |
-| skew across partitions and top | at most 100 ps | 230.9 ps at SS with derates, **not met**; the top's own registers spread 61.3 ps | flat-3 (clock report) |
-| hold buffers | under 10% of cell area | partition 3.90%, top 10.01% (**not met**), unit 4.73% | flat-3 (targets.py on part-route-04, top-route-6) |
-| SLVT cells | at most 35% | partition 16.4%, top 0%, unit 14.1% | flat-3 (targets.py) |
-| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | 2.47% VDD, **3.20% VSS** (partition 1.06% and 0.91% from sign-off, top 1.41% and 2.29% from the own solution that stands in for sign-off's 'tool:' row) | part-signoff-3, flat-3 (`check-ir-top`, targets.py) |
-| channels between partitions | at most 12 um | 9.97 to 10.02 um | flat-3 (targets.py on top-route-6) |
+| partition WNS at SS | within 50 ps of 1.0 ns | -91.2 ps placed, -42.3 ps at global route after repair, **-115.8 ps routed** (393 of 15,682 endpoints); hold -19.9 ps at FF (31 endpoints) | part-cts-07, part-route-05, part-signoff-5 |
+| top WNS at SS | within 50 ps of 1.0 ns | setup and hold met at every corner in both modes (setup +3.3 ps at SS, hold +2.8 ps at FF), on the partition's final views | top-signoff-4 |
+| global-route overflow | 0 | partition 0; top 0 | part-cts-07, top-route-7 |
+| routing violations | 0 | partition 4,067 after seven passes, **not met**; top 25 after seven passes, **not met** | part-route-05, top-route-7 |
+| DRC and LVS on the GDS | clean | partition 314 deck markers (37 of 182 windows) and 179 shorts; top 1 VDD-VSS short, and 68 markers (278 of 1,386 windows) inside a partition's layout at top-signoff-3; **not met** | part-signoff-5, top-signoff-4, top-signoff-3 |
+| setup and hold flat, with parasitics | met | setup -129.5 ps at SS on two `scan_in` ports into partition chains (the views meet them; untraced) and -113.9 ps inside the partitions; hold -20.6 ps at FF inside the partitions; **not met**; every boundary path meets hold at every position: partition inputs +23.8 to +31.4 ps, outputs +29.3 to +43.6 ps, ring +24.9 to +67.9 ps at FF in `func` | flat-4 |
+| partition sink spread at SS | 35 ps (plan) | 90.5 ps routed (64.5 ps at FF), **not met**; 173.1 ps before the channel clock entries (part-route-04); 64.1 ps on global-route parasitics | part-route-05 (clock report), part-cts-07 |
+| partition latency, pin to sinks | published with 10 ps tolerance | 348.0 ps SS, 214.0 ps FF mean, routed; flops 311.1 to 389.9 ps at SS; tolerance **not met** | part-route-05 (clock report) |
+| partition clock pin arrival spread | 15 ps (plan) | 2.5 ps (202.1 to 204.6 ps at SS, from the tree stage's timing) | top-route-7 |
+| clock insertion to any flop or SRAM pin | at most 600 ps | 625.0 ps at SS (derated), **not met**; 406.7 ps at FF | flat-4 (clock report) |
+| skew across partitions and top | at most 100 ps | 146.9 ps at SS and 112.2 ps at FF with derates, **not met**; the top's own registers spread 61.0 ps | flat-4 (clock report) |
+| hold buffers | under 10% of cell area | partition 3.71%, top 9.93%, unit 4.54% | flat-4 (targets.py on part-route-05, top-route-7) |
+| SLVT cells | at most 35% | partition 16.3%, top 0%, unit 14.0% | flat-4 (targets.py) |
+| static IR drop per rail, both levels | at most 3% (0.5% + 2.5%) | 2.50% VDD, **3.21% VSS** (partition 1.06% and 0.91% from sign-off, top 1.44% and 2.30% from the own solution that stands in for sign-off's 'tool:' row) | part-signoff-5, flat-4 (`check-ir-top`, targets.py) |
+| channels between partitions | at most 12 um | 9.97 to 10.02 um | flat-4 (targets.py on top-route-7) |
 
 `PARTITIONS` is 6 because six copies come nearest 172,000 cells (seven give about 215,000 and eight about 243,000).
 The throughput goal needs at least seven: the RTL before the issue register gave 1.913 blocks per cycle at six,
@@ -106,8 +114,9 @@ is signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP
 | `make vectors` | writes `tests/cases` from the model |
 | `make -C flow BLOCK=hsr_part synth floorplan place cts route final` | one level's flow, stage by stage, into `build/hsr_part` |
 | `make -C flow BLOCK=hsr_part grt` | the partition's global route alone (an own stage that lets overflow stand and reports it, and repairs slew and setup where none is left), to judge a database before `detail-route` |
+| `make -C flow BLOCK=hsr_part grt-clock` | the clock tree on global-route parasitics (`flow/common/report_grt_clock.tcl`): each clock's register pins by arrival at SS, the clock nets' guide length against their half-perimeter, and the path to the latest flop; `HSR_CLOCK_REPORT_STAGE=4_cts` reads the tree stage on placement parasitics |
 | `make -C flow BLOCK=hsr_part views` | the partition's hand-off views from its final database: LEF, netlist, and Liberty at SS, TT and FF, each corner in a session of its own |
-| `make -C flow BLOCK=hsr_top eco` | the ECO stage on a level's routed database: repairs (both at the partition, hold at the top), routes the changed nets and their neighbours' again, and puts the result in place of the final files |
+| `make -C flow BLOCK=hsr_top eco` | the ECO stage on a level's routed database: repairs (both at the partition, hold at the top), routes the changed nets and those of the cells touching them again, starts the route again after freeing a cell that DRT-1231 names, and puts the result in place of the final files |
 | `make check-ir-top` | the top's static IR with each partition's current spread over its supply pins, which stands in for sign-off's 'tool:' row |
 | `make signoff` | every level to GDS with the ECO stage, then the sign-off command on both levels and the own scripts |
 | `make check-bad-scripts` | each own script fed a bad input, which it must fail on |
@@ -134,47 +143,56 @@ Closed:
 - Both Murphi models pass. The message model found a deadlock between the ports, which the interface now rules out.
 - Partition floorplan with a 60 um band, the register-file pins on the M4 tracks, and the partition's pins frozen
   in `flow/hsr_part/pin_placement.tcl`; the own floorplan checks pass on both levels and fail on their bad inputs.
-- Both levels of that floorplan routed to GDS with a complete run of the sign-off command (part-signoff-3,
-  top-signoff-3). At the top, function, logic, equivalence, gate-level simulation of every bench run, power,
-  structure, crossings, placement, grid, parasitics, corners, constraints, exceptions and clocks pass; at the
-  partition, 20 checks pass.
-- Hold across the hierarchy at the boundaries: in flat timing over both routed levels with their extraction, every
-  path from the top into a partition, from a partition to the top and along the ring meets hold at SS and FF, in
-  `func` and `shift`, at every position (flat-3), where flat-2 missed it at every partition input by up to 59.4 ps.
-  The partition's views for the top are written one corner a session with the routed SPEF.
+- Both levels of that floorplan routed to GDS. The partition has a complete run of the sign-off command
+  (part-signoff-5: 20 checks pass, seven open on their rows); the top has a run of its layout and timing checks on
+  the partition's final views (top-signoff-4), in which placement, macros, grid, power, corners, parasitics, slack
+  and clocks pass, and the complete run of top-signoff-3 on the previous top, where function, logic, equivalence,
+  gate-level simulation of every bench run, structure, crossings and constraints pass.
+- Partition clock entries: each channel's flops and clock gates hang on an entry buffer at the channel's mouth,
+  with a tree of their own inside the channel, and clock gates are cloned by region, so no clock net crosses a
+  register-file column (part-cts-07). The routed spread fell from 173.1 to 90.5 ps at SS, clock slew is over its
+  limit on 3 pins instead of 57, the partition's port skew passes (15.1 ps), and its hold misses fell from -81.3 ps
+  on 2,253 endpoints to -19.9 ps on 31 (part-route-05).
+- Hold across the hierarchy: the top meets setup and hold at every corner in both modes on the partition's final
+  views (top-signoff-4; top-signoff-3 missed hold by 54.5 ps at a scan input), and in flat timing over both routed
+  levels every path from the top into a partition, from a partition to the top and along the ring meets hold at SS
+  and FF, in `func` and `shift`, at every position (flat-4). The partition's views for the top are written one
+  corner a session with the routed SPEF, and its abstract's obstructions are the partition's outline, so the top
+  laid out on an early abstract passes sign-off's LEF comparison with the final one.
 - Top clock trunks for `clk` and `ring_clk` built by hand, and the top's registers balanced to the partition pins'
-  arrival plus the latency of the partition's view (pins 239.2 to 241.2 ps at SS); the top's clock checks pass.
-- Scan chains stitched by location at both levels, each `scan_out` driven by a buffer of its own (the top's scan
-  output setup miss of top-signoff-2 is gone), and flushed in simulation on the routed netlists (the partition's of
-  part-route-04 in flat-3, the top's of top-route-5); no
-  control output unknown after reset in Icarus, on the RTL and both synthesized netlists.
-- SLVT share and channel widths meet their targets; the partition's and the unit's hold buffers meet theirs (flat-3).
+  arrival plus the latency of the partition's view (pins 202.1 to 204.6 ps at SS); the top's clock checks pass.
+- Scan chains stitched by location at both levels, each `scan_out` driven by a buffer of its own, and flushed in
+  simulation on routed netlists (the partition's of part-route-04 in flat-3, the top's of top-route-5; not rerun on
+  part-route-05 and top-route-7); no control output unknown after reset in Icarus, on the RTL and both synthesized
+  netlists.
+- Hold buffers under 10% at every level (top 9.93%), SLVT share and channel widths meet their targets (flat-4).
 - RTL frozen at `1c51c7e`, with coverage in CI.
 
 Open (each with its figure in `signoff/pending`):
 
 - Throughput at six partitions (1.9095 against 1.95).
-- Partition clock tree (part-route-04): the tree's upper levels cross the register-file columns, where no
-  horizontal layer is free, and the router takes them through the band (`clock_delay_net_314215`: 297.2 um routed
-  against 139.4 um of half-perimeter). The routed sinks spread over 173.1 ps at SS, which gives 305 ps of clock
-  slew on 57 pins, port skew of 95 ps, skew across the levels of 231 ps and insertion of 679 ps. A tree whose upper
-  levels stay in the band and drop into each channel from its mouth is the next change; it has not been tried.
-- Partition routing and timing (part-route-04, part-signoff-3): 2,741 router violations at the mouths of the depth
-  and queue channels (the latter has no soft blockage), hence 124 LVS shorts and the DRC markers; setup -102.2 ps
-  at SS and hold -81.3 ps at FF inside the partition. The ECO stage repaired setup to +0.3 ps and hold to -47.8 ps
-  on the routed database, but its route stopped with DRT-1231, and with the 1 um neighbourhood it would route
-  nearly every net again; no repaired database was written at either level.
+- Partition clock (part-route-05): the sinks spread over 90.5 ps at SS against 35 ps, and the mean latency rose by
+  40 ps to 348.0 ps, because the balance delays the band's ungated registers through a chain of eight buffers to
+  meet the gated and channel paths, each two trees deep (part-cts-08). Skew across the levels is 146.9 ps against
+  100 ps and the latest insertion 625.0 ps against 600 ps (flat-4); the top's own registers were balanced to the
+  global-route view's latency, 40 ps under the final view's.
+- Partition routing and timing (part-route-05, part-signoff-5): 4,067 router violations, most at the queue
+  channel's mouth (a soft blockage there overflowed the band, part-place-13), hence 179 LVS shorts and the DRC
+  markers; setup -115.8 ps at SS and hold -19.9 ps at FF inside the partition. The ECO stage repaired both on the
+  routed database (+0.4 ps, +10.0 ps) and its route passed four passes without DRT-1231, but was stopped for time;
+  no repaired database has been written at either level.
+- Flat setup at SS on the ports `scan_in[10]` and `scan_in[12]` into partition chains (-129.5 ps), which the top's
+  run on the views meets by 3.3 ps: the view and the netlist disagree on that pin; not traced.
 - Partition IR 1.06% against its 0.5% share, worst at the queue's register files, which one M5 strap of the 5.4 um
   pitch crosses (a 2.7 um pitch would give them three or four, but changes the supply pins; not tried).
-- Top (top-signoff-3): hold -54.5 ps at FF from the port `scan_in[2]` into partition 0's chain (flat timing meets
-  that path: inputs +57.7 ps in `shift` at FF); 16 router markers and 1 VDD-VSS short beside the grid's via stacks
-  at the west edge; one port buffer at 336 ps of slew; the LEF differences of the macros check, since the top was
-  laid out on the partition's tree-stage abstract; hold buffers 10.01% of its cell area; 68 DRC markers, all inside
-  the partition's layout; the level check, which waits for the partition.
-- IR: sign-off's top figure (8.13% VDD, 9.76% VSS) loads each partition at the middles of its supply pins, so it is
-  a 'tool:' row (top-ir-1), and `make check-ir-top` stands in for it: 1.41% and 2.29%, within the top's 2.5%. The
-  sum with the partition is 2.47% on VDD and 3.20% on VSS against 3%; the top's worst VSS node is at the west end
-  of the spine, where the VSS bumps (at the centres of the VDD bumps' squares) do not reach.
+- Top (top-signoff-4): 18 router markers and 1 VDD-VSS short beside the grid's via stacks; 44 scan-enable pins and
+  one port buffer over 320 ps of slew; the DRC deck was not rerun on top-route-7 (68 markers inside a partition's
+  layout at top-signoff-3); the level check, which waits for the partition.
+- IR: sign-off's top figure (8.13% VDD, 9.76% VSS at top-signoff-3, the same when tried again with 1.6d) loads
+  each partition at the middles of its supply pins, so it is a 'tool:' row (top-ir-1), and `make check-ir-top`
+  stands in for it: 1.44% and 2.30% on top-route-7, within the top's 2.5%. The sum with the partition is 2.50% on
+  VDD and 3.21% on VSS against 3%; the top's worst VSS node is at the west end of the spine, where the VSS bumps
+  (at the centres of the VDD bumps' squares) do not reach.
 
 Tool rows: `hsr_top:ir` (above). The own check standing in is `scripts/top_ir.tcl` (`make check-ir-top`), which is
 seen to fail on a bad power table and on a missing database.
