@@ -29,8 +29,12 @@ partition but on the ports ``scan_in[10]`` and ``scan_in[12]`` into the chain in
 and -114.9 ps): the path runs from the top's input buffer ``input903`` (82.9 fF of wire) through the partition's
 hold buffer ``hold6993`` (BUFx2, 476.6 ps, 172 ps of slew at 19.6 fF) to the scan input of
 ``u_depth_test/last_data[1]``. The top's sign-off run on the partition's views meets the same path by 3.3 ps
-(top-signoff-4), so the view and the netlist disagree on it, as they did on ``scan_in[2]``'s hold at top-signoff-3;
-it has not been traced. The worst path inside a partition is -113.9 ps, the partition's own (-115.8 ps).
+(top-signoff-4), so the view and the netlist disagree on it, as they did on ``scan_in[2]``'s hold at top-signoff-3.
+Read on the partition alone (sign-off's SS database, extraction and SDC), the same path gives ``hold6993`` 107.3 ps
+behind the port's BUFx4 driving cell and meets by 292.9 ps; the 476.6 ps of flat timing is the delay that the
+stage's column takes in from the joined net, the top's 82.9 fF from ``input903`` to the pin and the partition's
+wire to the buffer, so the difference lies in how the flat script joins the two levels' parasitics at that pin. It
+has not been traced further, and the flat figure stands as measured. The worst path inside a partition is -113.9 ps, the partition's own (-115.8 ps).
 
 Clock report
 ------------
