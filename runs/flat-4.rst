@@ -62,3 +62,11 @@ Targets and IR
    channels           9.97 to 10.02 um
    top IR (own)       1.44% VDD, 2.30% VSS, worst VSS node at x 9.3, y 166.3 um (west end of the spine)
    IR sum             2.50% VDD (pass), 3.21% VSS (fail)
+
+Scan flush
+----------
+
+``make -f flow/checks.mk check-scan-part CHECK_OUT=build/checks8`` on part-route-05: FLUSH PASS (chain 0, 7,011
+flops on ``clk``; chain 1, 71 flops on ``ring_clk``), on the chains that the tree stage stitched again along the
+new tree. The top's flush through the six partitions (``check-scan-top``) was started beside it and had not ended
+when the session's results were written.

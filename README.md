@@ -121,7 +121,11 @@ is signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP
 | `make signoff` | every level to GDS with the ECO stage, then the sign-off command on both levels and the own scripts |
 | `make check-bad-scripts` | each own script fed a bad input, which it must fail on |
 
-`build/` is made by the flow. `make ci` took 34 minutes on 15 cores (a clean clone of 648f8e0, at low priority beside a sign-off run; 29 minutes alone on 1b76bcb). Runs repeat at a fixed thread count (`FLOW_JOBS`, default 8, and `JOBS` for the sign-off
+`build/` is made by the flow. `make ci` on a clean clone of d36f71f ran for 24 minutes on 15 cores beside the own
+scan flushes, and every part passed but the top's mutants check, where the sign-off command stopped on an error of
+its own (FileNotFoundError on its proof file in `mutants/proofs`, from its own threads); the same check passed when
+run again alone on the same commit (`make ci-function-hsr_top`, 14 minutes) and on 652777c, whose CI passed in
+26 minutes. The command is not changed, and CI is not made to hide the error. Runs repeat at a fixed thread count (`FLOW_JOBS`, default 8, and `JOBS` for the sign-off
 command).
 
 ## RTL freeze
@@ -162,9 +166,9 @@ Closed:
 - Top clock trunks for `clk` and `ring_clk` built by hand, and the top's registers balanced to the partition pins'
   arrival plus the latency of the partition's view (pins 202.1 to 204.6 ps at SS); the top's clock checks pass.
 - Scan chains stitched by location at both levels, each `scan_out` driven by a buffer of its own, and flushed in
-  simulation on routed netlists (the partition's of part-route-04 in flat-3, the top's of top-route-5; not rerun on
-  part-route-05 and top-route-7); no control output unknown after reset in Icarus, on the RTL and both synthesized
-  netlists.
+  simulation on routed netlists (the partition's of part-route-05, whose chains the tree stage stitched again, in
+  flat-4; the top's of top-route-5); no control output unknown after reset in Icarus, on the RTL and both
+  synthesized netlists.
 - Hold buffers under 10% at every level (top 9.93%), SLVT share and channel widths meet their targets (flat-4).
 - RTL frozen at `1c51c7e`, with coverage in CI.
 
