@@ -68,5 +68,5 @@ Scan flush
 
 ``make -f flow/checks.mk check-scan-part CHECK_OUT=build/checks8`` on part-route-05: FLUSH PASS (chain 0, 7,011
 flops on ``clk``; chain 1, 71 flops on ``ring_clk``), on the chains that the tree stage stitched again along the
-new tree. The top's flush through the six partitions (``check-scan-top``) was started beside it and had not ended
-when the session's results were written.
+new tree. The top's flush through the six partitions (``check-scan-top``) was started beside it and stopped after 53
+minutes in simulation, without a result; it has not been run on top-route-7.
