@@ -102,3 +102,19 @@ and 2 stopped on DRT-1231 at the same two flops, and try 3 ended with 0 violatio
 the step began, of which the two stopped tries took 55 minutes. Its final report was running when this record was
 written; the second ECO round (hold), the top's views, its sign-off, the own scripts and their bad inputs follow in
 the same clone, and the release record is completed from them.
+
+The top's second ECO round (hold) then read setup +9.2 ps and hold +5.6 ps before its repairs, inserted 27 hold
+buffers, routed 291 nets of new cells and 1,483 around them on the first try, and the top's views followed. The
+clone, with the branch ``release-1`` and its commit abec6ba, was lost with the machine before the top's sign-off
+ran, so no sign-off of the top and none of the own scripts came from these starts.
+
+Fourth start (commit 9eb56eb on main, a new clone)
+--------------------------------------------------
+
+Started at 21:17 on a new clone of main at 9eb56eb, with the same command (``make signoff FLOW_JOBS=8``, empty
+HOME). The release is now built from a commit on main. Its files differ from f8123b6's, which the earlier starts
+built, in the root Makefile (each level at ``-j1``, the fix above), the flow's Makefile (ORFS at ``-j1``) and
+``flow/common/clock_trim.tcl``, which only the ECO steps read: the split buffer of a clock leaf goes to the mean of
+the pins it drives (part-clock-2), and the top's partition pin buffers also try RVT sizes and aim within 1 ps
+(clock-7). The partition's stages to its final report read the same files as before and are expected to repeat the
+second start's figures; the partition's ECO and every step after it are new.

@@ -21,10 +21,10 @@ after its two ECO rounds (top-eco-3) passes every check of sign-off but the two 
 +28.8 ps, hold +5.4 ps, DRC and LVS clean), and its own IR solution gives 1.67% and 1.55% against 2.0%. Flat timing
 across both levels meets setup and hold at SS and FF in both modes (flat-6), with 471.3 ps of insertion against
 600 ps, and skew across the levels is 99.6 ps against 100 ps (clock-6). The release run, one `make signoff` from a
-clean checkout (release-1, commit f8123b6, moved to abec6ba on branch `release-1` after its top ECO failed on a race
-in `make signoff` itself), has signed off the partition (SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps) and routed the
-top to 0 violations; the top's ECO rounds, views and sign-off and the own scripts have not all run yet
-(`runs/release-1.rst`). The main branch has flow changes made after that run, which no build has used yet. Every open item stands in `signoff/pending` or the table
+clean checkout, signed off the partition (SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps) and took the top through
+both ECO rounds and its views on commit f8123b6 and a fix of `make signoff` on a branch, whose clone was lost with
+the machine before the top's sign-off ran. It was started again on main at 9eb56eb, whose clock trim changes
+the ECO steps; the record is `runs/release-1.rst`. Every open item stands in `signoff/pending` or the table
 below with its figure.
 
 ![hsr_part routed](doc/images/hsr_part_routed.png)
