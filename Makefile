@@ -13,7 +13,8 @@ LEVELS := hsr_part hsr_top
 
 include flow/checks.mk
 
-.PHONY: ci ci-flow function kill-latency model-test vectors vectors-check model flow-ci early own-checks \
+.PHONY: ci ci-flow ci-part-checks ci-part-early ci-top-early flow-part part-checks flow-top \
+        early-hsr_part early-hsr_top function kill-latency model-test vectors vectors-check model flow-ci early own-checks \
         signoff build-hsr_part build-hsr_top views clean help
 
 help:
@@ -23,16 +24,30 @@ help:
 	@echo "make views      hand-off views of both levels"
 
 # CI
-# The function checks of both levels run beside the partition flow.
+# The function checks of both levels run beside the partition flow. Once the partition is placed, its checks and
+# the own checks on bad inputs, its early sign-off, and the top's synthesis and early sign-off run side by side
+# (serially they took 16 of the 18 minutes of the flow's branch on a loaded machine). The top's function checks,
+# whose mutants take longest, get FUNCTION_TOP_JOBS threads.
+FUNCTION_TOP_JOBS ?= 5
 ci:
-	$(MAKE) -j4 --output-sync=target ci-function-hsr_part ci-function-hsr_top ci-flow kill-latency
+	$(MAKE) -j4 --output-sync=target ci-function-hsr_part ci-function-hsr_top JOBS_hsr_top=$(FUNCTION_TOP_JOBS) \
+	  ci-flow kill-latency
 	@echo "CI PASS"
 
 ci-flow:
-	$(MAKE) -j1 model-test vectors-check flow-ci early own-checks
+	$(MAKE) -j1 model-test vectors-check flow-part
+	$(MAKE) -j3 --output-sync=target ci-part-checks ci-part-early ci-top-early
+
+ci-part-checks:
+	$(MAKE) -j1 part-checks own-checks
+
+ci-part-early: early-hsr_part
+
+ci-top-early:
+	$(MAKE) -j1 flow-top early-hsr_top
 
 ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out $(OUT)/$*.function | tail -40
+	$(SIGNOFF) run signoff/$*.toml -j $(or $(JOBS_$*),$(JOBS)) --only lock,design,bench,coverage,mutants --out $(OUT)/$*.function | tail -40
 
 # FUNCTION
 # Lock, bench, coverage and mutants on both levels; the partition is tested where it stands.
@@ -61,15 +76,27 @@ model:
 
 # FLOW THROUGH PLACEMENT
 flow-ci:
+	$(MAKE) -j1 flow-part part-checks flow-top
+
+flow-part:
 	$(MAKE) -C flow BLOCK=hsr_part NUM_CORES=$(FLOW_JOBS) synth floorplan place
+
+part-checks:
 	$(MAKE) -C flow BLOCK=hsr_part NUM_CORES=$(FLOW_JOBS) check-placed check-floorplan
+
+flow-top:
 	NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 3_place
 	$(MAKE) -C flow BLOCK=hsr_top NUM_CORES=$(FLOW_JOBS) synth
 
 # EARLY SIGN-OFF
 early:
+	$(MAKE) -j1 early-hsr_part early-hsr_top
+
+early-hsr_part:
 	$(SIGNOFF) run signoff/hsr_part.toml -j $(JOBS) --early build/hsr_part/results/asap7/hsr_part/base/3_place.odb \
 	  --out $(OUT)/hsr_part.early | tail -25
+
+early-hsr_top:
 	$(SIGNOFF) run signoff/hsr_top.toml -j $(JOBS) --early build/hsr_top/results/asap7/hsr_top/base/1_2_yosys.v \
 	  --out $(OUT)/hsr_top.early | tail -25
 
