@@ -116,7 +116,7 @@ is signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP
 `build/` is made by the flow. `.ci/run` on a clean clone of 690e0e4, with an empty environment and HOME, passed
 (CI PASS) in 12 minutes on 15 cores, beside the release run's top build. Runs repeat at a fixed thread count: `FLOW_JOBS` (default 8) for the partition's flow, `TOP_JOBS` (14) for the
 top's flow and sign-off in `make signoff`, `PART_SIGNOFF_JOBS` (1) for the partition's sign-off beside the top's
-build, and `JOBS` for the function checks.
+build, and `JOBS` (`FUNCTION_TOP_JOBS` for the top's in CI) for the function checks.
 
 ## RTL freeze
 
