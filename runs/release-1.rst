@@ -118,3 +118,43 @@ built, in the root Makefile (each level at ``-j1``, the fix above), the flow's M
 the pins it drives (part-clock-2), and the top's partition pin buffers also try RVT sizes and aim within 1 ps
 (clock-7). The partition's stages to its final report read the same files as before and are expected to repeat the
 second start's figures; the partition's ECO and every step after it are new.
+
+This machine ran the partition's stages much faster than the earlier starts' (steps of ``scripts/stage.sh``, times
+of their records): synthesis to placement in 6 minutes (21:23), the tree and global route by 21:32, detailed route
+by 21:47 and the final report by 21:50. The partition's ECO read setup -4.1 ps and hold -6.2 ps on the flow's
+extraction, trimmed the clock (389 and then 391 buffers resized, the median flop at 267.2 ps from the clock port),
+inserted 15 buffers for slew and 112 hold buffers, and routed 866 nets of new or resized cells and 3,792 around them
+to 0 violations on its first try, in 7 passes (11170 / 654 / 398 / 4 / 1 / 1 / 0), ending at 22:06. Its views and
+the abstracts for the top followed by 22:10.
+
+``signoff run signoff/hsr_part.toml -j 1 --record`` on it, beside the top's build, ended at about 23:20:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2525 s
+   PASS  clocks       16 of 16 items passed, 2915 s
+   PASS  ir           2 of 2 items passed, 3467 s
+   PASS  drc          3 of 3 items passed, 3753 s
+   PASS  mutants      2 of 2 items passed, 4261 s
+   SIGNOFF PASS hsr_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.019451 hold_slack_ns=0.009169 cell_area_um2=5178.5 power_mw=102.61 ir_drop_pct=0.772
+   clock_latency_ns=0.2457 clock_slew_ps=57.9
+
+Its lock item is not applicable because the clone had no lock beside it; ``signoff lock`` in the clone then read
+``LOCK PASS`` (0 of 2 locked files missing or changed), and the lock was placed beside the clone before the top's
+sign-off.
+
+The own clock report on this partition and its SS extraction (``scripts/clock_report.tcl``, run by hand ahead of
+the own scripts, which run it again):
+
+.. code-block:: text
+
+   latency clk flop count 7013 min 214.6 max 237.0 mean 225.5
+   latency clk sram count 22 min 192.8 max 215.9 mean 205.9
+   spread clk 44.2
+   sram_offset clk -19.6
+
+The mean latency, 225.5 ps, is within the published 225.0 ps and its 10 ps. The spread is 44.2 ps against 35 ps
+(release-1's partition of the earlier starts: 43.4 ps). The split fix took the two SRAM clock pins off the
+buffers placed at the SRAMs' corners, yet the SRAM clock pins still span 23.1 ps among themselves and the flops
+22.4 ps, so ``partition_spread`` stays a listed miss.
