@@ -158,3 +158,25 @@ The mean latency, 225.5 ps, is within the published 225.0 ps and its 10 ps. The 
 (release-1's partition of the earlier starts: 43.4 ps). The split fix took the two SRAM clock pins off the
 buffers placed at the SRAMs' corners, yet the SRAM clock pins still span 23.1 ps among themselves and the flops
 22.4 ps, so ``partition_spread`` stays a listed miss.
+
+The top's stages followed on the partition's abstracts: synthesis by 22:11, floorplan 22:12, placement 22:18, the
+tree 22:22, global route 22:26, and detailed route by 23:01, 35 minutes at 14 threads, to 0 violations. The final
+report ended at 23:05.
+
+The top's first ECO round read setup +8.0 ps and hold +0.4 ps on the flow's extraction. Its clock trim aimed the
+top's flops at 422.2 ps from the clock port, 236 ps behind the partition pins' mean (186.2 ps), and resized 372 and
+then 414 buffers; the slew repair inserted 55 buffers on 47 nets; setup under functional case analysis read
++3.8 ps and +22.0 ps after its repair; the hold repair inserted 180 hold buffers. 1,002 nets of new or resized cells
+and 3,625 nets around them were routed again. Route tries 1 and 2 stopped on DRT-1231, each about 20 minutes in,
+after their second pass (11,632 and 1,053 violations; 11,634 and 1,062), at scan inputs of flops that the repairs
+had not touched (``gen_station[0].u_station/gen_part[1].gen_present.block_q[28]``, then
+``u_dist/gen_entry[1].tile_q[13]``); try 3, with both flops' nets freed too, ended with 0 violations in 14 passes
+(11636 / 1060 / 749 / 123 / 43 / 31 / 23 / 15 / 15 / 5 / 5 / 2 / 2 / 0). The step ended at 00:15, 70 minutes
+after it began, of which the two stopped tries took about 40.
+
+The second round (hold) read setup -18.8 ps and hold +5.1 ps on the flow's extraction. The setup figure is the
+flow's SDC with ``scan_en`` and ``test_mode`` free, which times scan-enable paths at the functional period; this
+round repairs hold only, and sign-off judges setup by mode. Its trim resized 166 and then 188 buffers, it inserted
+30 hold buffers, and it routed 302 nets of new or resized cells and 1,630 around them to 0 violations on the first
+try, in 10 passes (8210 / 915 / 604 / 87 / 18 / 14 / 14 / 2 / 1 / 0), ending at 00:49. The top's views were written
+and read back by 00:52 (``VIEWS PASS``, 11 views).
