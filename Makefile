@@ -156,10 +156,14 @@ build-hsr_top:
 	@# A second round repairs hold on the first round's own extraction, after its clock changes were routed: two
 	@# shift links read -2.2 ps at FF in sign-off after the first (top-signoff-7).
 	$(STAGE) top-eco-hold eco top-eco $(TOP_FLOW) eco HSR_ECO_REPAIR=hold
-	$(STAGE) top-views flow top-eco-hold $(TOP_FLOW) views
+	@# A last round repairs slew, setup and hold without sizing the clock again: after the hold round, whose route
+	@# takes the wires off the nets around its cells, sign-off read 26 scan-enable pins of one station leaf up to
+	@# 336 ps against 320 ps and a partition's chain input -19.3 ps of setup in func at SS (release-1).
+	$(STAGE) top-eco-fix eco top-eco-hold $(TOP_FLOW) eco HSR_ECO_REPAIR='design setup hold' HSR_ECO_CLOCK_TRIM=
+	$(STAGE) top-views flow top-eco-fix $(TOP_FLOW) views
 
 signoff-level-hsr_part: STEPS_BEFORE = part-eco
-signoff-level-hsr_top:  STEPS_BEFORE = part-eco top-eco-hold
+signoff-level-hsr_top:  STEPS_BEFORE = part-eco top-eco-fix
 signoff-level-%:
 	$(STAGE) signoff-$* signoff "$(STEPS_BEFORE)" $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$* \
 	  | tail -40

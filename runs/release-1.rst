@@ -180,3 +180,33 @@ round repairs hold only, and sign-off judges setup by mode. Its trim resized 166
 30 hold buffers, and it routed 302 nets of new or resized cells and 1,630 around them to 0 violations on the first
 try, in 10 passes (8210 / 915 / 604 / 87 / 18 / 14 / 14 / 2 / 1 / 0), ending at 00:49. The top's views were written
 and read back by 00:52 (``VIEWS PASS``, 11 views).
+
+``signoff run signoff/hsr_top.toml -j 14 --record`` on the top after its two ECO rounds, with the lock beside the
+clone, ran from 00:52 to 01:21 (DRC the longest, 1,392 s):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  electrical   11 of 13 items passed, 84 s
+   FAIL  slack        29 of 30 items passed, 86 s
+   OPEN  ir           0 of 2 items passed, 494 s
+   PASS  lvs          7 of 7 items passed, 536 s
+   PASS  drc          3 of 3 items passed, 1392 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF FAIL hsr_top (not signed off): 25 passed; failed: slack, electrical; open: ir, goals
+   setup_slack_ns=-0.019303 hold_slack_ns=0.008056 die 350.838 x 336.42 um, 29,564 cells placed, 0 router violations
+
+The two failures:
+
+* ``slew/func/SS`` and ``slew/shift/SS``: 26 pins over, 25 of them scan-enable pins of ``gen_station[2]``'s merge
+  registers and ``u_kill_rx`` on one leaf of the scan-enable tree (``scan_en_leaf_15``, a BUFx8 driving 84 pins), up
+  to 336.5 ps against 320 ps, and ``gen_part[4].u_part/scan_in[0]`` at 65.9 ps against the view's 60 ps. TT and FF
+  pass (the same leaf at 297.2 ps at FF).
+* ``setup/func/SS``: -19.3 ps from ``scan_in[10]`` to ``gen_part[4].u_part/scan_in[0]``, the partition's chain input
+  across the die, timed in func against the port's 450 ps budget. A BUFx2 wire buffer on it drives 30 fF with a
+  199 ps edge. The first round had read +22.0 ps under case analysis after its setup repair; the second round's
+  route, which frees the wires of the nets around its cells, and its clock trim left it at -19.3 ps, and that round
+  repairs hold only. Hold is met (+8.1 ps at FF).
+
+``ir`` stays the 'tool:' row (sign-off 1.6d, unchanged: 11.0% by its point-load model), and ``goals`` the
+throughput row (1.9095 against 1.95).
