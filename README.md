@@ -8,7 +8,7 @@ visible tags of the tile as shade requests. The kit is ASAP7 and the core clock 
 
 ![hsr_top routed](doc/images/hsr_top_routed.png)
 
-The routed top (350.838 x 336.42 um, top-route-8), from the flow's final report: the six partitions as their
+The routed top (350.838 x 336.42 um, release-1 after its two ECO rounds), from the flow's final report: the six partitions as their
 abstracts, the upper row mirrored so that every partition pin faces the spine, and the spine's routing between the
 rows.
 
@@ -29,7 +29,7 @@ below with its figure.
 
 ![hsr_part routed](doc/images/hsr_part_routed.png)
 
-The routed partition (103.734 x 138.24 um, part-route-07), from the flow's final report: the depth arrays on the west
+The routed partition (103.734 x 138.24 um, release-1 after its ECO), from the flow's final report: the depth arrays on the west
 edge, the tag arrays on the east edge and the queue standing on the south edge between them, all facing the one logic
 region that reaches the pin edge at the top.
 
@@ -51,19 +51,19 @@ register-file view, so the timing and power figures that include the register fi
 | partition outline | at most 14,600 um2, 54% at floorplan | 14,340 um2, 54% (7,457 um2 of 13,822) | part-grt-13 |
 | top outline | at most 124,000 um2 | 118,029 um2 (350.838 x 336.42 um) | top-grt-7 |
 | channels between partitions | at most 12 um | 9.978 um | top-grt-7, `targets.py` |
-| partition setup and hold | met at SS and FF | +12.7 ps, +2.7 ps; rebuilt from the committed flow +14.4 ps, +3.2 ps | part-signoff-10, part-signoff-11 |
-| top setup and hold | met at SS and FF | +28.8 ps, +5.4 ps after the second ECO round (first round: hold -2.2 ps at FF on 2 of 14,491 endpoints) | top-signoff-9, top-signoff-7 |
+| partition setup and hold | met at SS and FF | +12.7 ps, +2.7 ps; rebuilt from the committed flow +14.4 ps, +3.2 ps; release run +19.5 ps, +9.2 ps | part-signoff-10, part-signoff-11, release-1 |
+| top setup and hold | met at SS and FF | +28.8 ps, +5.4 ps after the second ECO round (first round: hold -2.2 ps at FF on 2 of 14,491 endpoints); release run -19.3 ps, +8.1 ps, **setup not met** on one chain input, for the last ECO round that is not yet run through sign-off | top-signoff-9, top-signoff-7, release-1 |
 | flat setup and hold, both levels | met | setup +3.8 ps at SS, hold +2.7 ps at FF, met in func and shift; every boundary path met at every position | flat-6 |
 | global-route overflow | 0 | partition 0; top 0 | part-grt-13, top-grt-7, top-grt-8 |
-| routing violations | 0 | partition 0; top 0 after its ECO rounds | part-eco-4, top-eco-3 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the adopted database and again on the one rebuilt from the committed flow | part-signoff-10, part-signoff-11 |
+| routing violations | 0 | partition 0; top 0 after its ECO rounds | part-eco-4, top-eco-3, release-1 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the adopted database and again on the one rebuilt from the committed flow; SIGNOFF PASS in the release run (27 checks, the lock compared by `signoff lock`) | part-signoff-10, part-signoff-11, release-1 |
 | DRC and LVS on the GDS | clean | no marker judged and no short at either level | part-signoff-10, top-signoff-9 |
-| partition static IR drop | at most 1.0% | 0.77% VDD, 0.73% VSS | part-signoff-10 |
+| partition static IR drop | at most 1.0% | 0.77% VDD, 0.73% VSS; release run 0.77% | part-signoff-10, release-1 |
 | top static IR drop | at most 2.0% | 1.67% VDD, 1.55% VSS by the own solution that stands in for sign-off's 'tool:' row (sign-off's point-load figure 8.09% / 11.0%) | top-signoff-9 (`check-ir-top`) |
 | static IR drop per rail, both levels | at most 3% (1.0% + 2.0%) | 2.44% VDD, 2.28% VSS | part-signoff-10 with top-signoff-9 (`targets.py`) |
 | partition latency, pin to sinks | at most 300 ps at SS, published, 10 ps tolerance | 225.0 ps SS, 136.7 ps FF (published); 230.9 to 235.5 ps at the six positions against 236.2 ps with the late derate | part-clock-1, flat-6 |
-| partition sink spread, flops and SRAM clock pins | at most 35 ps | 47.8 ps at SS, 27.4 ps at FF, **not met** | part-clock-1 |
-| partition clock slew | at most 60 ps at TT | 47.1 ps; rebuilt from the committed flow 75.0 ps on 2 pins before the slew repair, 50.4 ps after it | part-signoff-10, part-rebuild-1, part-signoff-11 |
+| partition sink spread, flops and SRAM clock pins | at most 35 ps | 47.8 ps at SS, 27.4 ps at FF; release run 44.2 ps at SS (flops 22.4 ps, SRAM clock pins 23.1 ps among themselves, 19.6 ps early), **not met** | part-clock-1, release-1 |
+| partition clock slew | at most 60 ps at TT | 47.1 ps; rebuilt from the committed flow 75.0 ps on 2 pins before the slew repair, 50.4 ps after it; release run 57.9 ps | part-signoff-10, part-rebuild-1, part-signoff-11, release-1 |
 | partition clock pin arrival spread | at most 5 ps | 8.0 ps at SS (the middle column early), **not met** | clock-6 |
 | clock insertion to any flop or SRAM pin | at most 600 ps | 471.3 ps at SS (468.7 ps in the clock report) | flat-6, clock-6 |
 | skew across partitions and top | at most 100 ps | 99.6 ps at SS with the derates on the unshared tree (113.5 ps with no credit for the shared trunk) | clock-6, flat-6 |
