@@ -1,22 +1,22 @@
 Partition positions
 ===================
 
-This file is written by ``scripts/position_table.py`` from the flat timing and clock reports of run flat-6 and clock-6 (top-signoff-8, the second ECO round, with part-signoff-9). Times are in ps, from the ``clk`` port, on the late arrival with the 5% derate.
+This file is written by ``scripts/position_table.py`` from the flat timing and clock reports of run release-1 (the fourth start, on the top after its two ECO rounds, with the release partition). Times are in ps, from the ``clk`` port, on the late arrival with the 5% derate.
 
 Clock by position
 -----------------
 
-The published partition latency is 225.0 ps at SS and 136.7 ps at FF from the clock pin to the mean sink, with a tolerance of 10 ps, nominal; with the late derate that flat timing applies it reads 236.2 ps and 143.5 ps. The routed partition alone gives 225.0 ps at SS and 136.7 ps at FF. The top places its own flops 236 ps behind the partition pins, and its flops' mean arrival at SS is 452.9 ps, so the pins' balance target is 216.9 ps. Latency is the mean sink arrival inside the copy less its pin's, spread runs over its flops and register files, and insertion is its latest sink. Spread and the pins' spread are judged nominal, the derated figures divided by the late derate, against 35 ps and 5 ps.
+The published partition latency is 225.0 ps at SS and 136.7 ps at FF from the clock pin to the mean sink, with a tolerance of 10 ps, nominal; with the late derate that flat timing applies it reads 236.2 ps and 143.5 ps. The routed partition alone gives 225.5 ps at SS and 137.1 ps at FF. The top places its own flops 236 ps behind the partition pins, and its flops' mean arrival at SS is 422.6 ps, so the pins' balance target is 186.6 ps. Latency is the mean sink arrival inside the copy less its pin's, spread runs over its flops and register files, and insertion is its latest sink. Spread and the pins' spread are judged nominal, the derated figures divided by the late derate, against 35 ps and 5 ps.
 
 ========  ======  ==========  =========  ============  ======  ==========  =========  ============
 position  pin SS  latency SS  spread SS  insertion SS  pin FF  latency FF  spread FF  insertion FF
 ========  ======  ==========  =========  ============  ======  ==========  =========  ============
-0         224.3   230.9       50.1       468.7         149.0   142.9       28.8       305.1
-1         225.4   232.4       50.1       471.3         148.1   143.2       28.7       304.5
-2         216.7   235.1       50.2       465.3         131.7   143.6       28.8       288.5
-3         218.1   235.5       50.2       467.1         132.6   143.8       28.8       289.6
-4         224.6   232.3       50.1       470.4         146.5   143.1       28.7       302.7
-5         224.6   232.3       50.1       470.4         146.4   143.0       28.7       302.6
+0         193.5   232.1       46.4       437.7         126.9   143.4       25.7       280.7
+1         193.3   232.2       46.4       437.6         126.8   143.4       25.7       280.6
+2         191.5   235.6       46.4       439.3         114.8   144.0       25.7       269.2
+3         191.9   235.7       46.4       439.8         115.2   144.0       25.7       269.6
+4         191.5   232.9       46.4       436.5         124.9   143.6       25.7       278.9
+5         191.4   233.0       46.4       436.5         124.9   143.5       25.7       278.8
 ========  ======  ==========  =========  ============  ======  ==========  =========  ============
 
 Boundary hold by position
@@ -27,38 +27,38 @@ Worst hold slack of the paths into each copy, out of it and along the ring throu
 ========  ================  =======  ========  =======  ========
 position  paths             SS func  SS shift  FF func  FF shift
 ========  ================  =======  ========  =======  ========
-0         top to partition  120.3    164.8     34.0     64.2
-0         partition to top  64.3     100.4     37.0     48.9
-0         ring              133.7    133.7     57.6     57.6
-1         top to partition  117.7    164.0     37.1     66.7
-1         partition to top  61.3     101.5     30.6     47.2
-1         ring              174.6    174.6     82.5     82.5
-2         top to partition  123.9    176.2     41.9     69.4
-2         partition to top  50.9     88.8      23.9     43.5
-2         ring              173.3    173.3     75.9     75.9
-3         top to partition  121.6    167.5     39.3     67.6
-3         partition to top  64.4     89.2      27.0     45.6
-3         ring              173.3    173.3     75.9     75.9
-4         top to partition  120.7    181.5     35.3     64.2
-4         partition to top  61.1     127.0     32.1     71.9
-4         ring              171.5    171.5     79.8     79.8
-5         top to partition  121.0    176.6     36.4     66.7
-5         partition to top  56.1     127.5     26.9     70.4
-5         ring              75.4     75.4      30.9     30.9
+0         top to partition  124.9    168.6     33.5     65.6
+0         partition to top  60.8     102.5     40.3     50.9
+0         ring              144.5    144.5     66.2     66.2
+1         top to partition  117.3    158.5     32.4     62.1
+1         partition to top  63.3     103.2     36.9     51.6
+1         ring              175.4    175.4     81.4     81.4
+2         top to partition  116.4    165.5     39.5     70.8
+2         partition to top  66.5     93.0      28.4     43.4
+2         ring              174.2    174.2     79.8     79.8
+3         top to partition  117.5    162.2     41.6     66.3
+3         partition to top  70.8     89.2      31.1     40.8
+3         ring              174.2    174.2     79.8     79.8
+4         top to partition  125.0    168.0     35.4     62.5
+4         partition to top  59.0     124.5     34.7     79.2
+4         ring              175.9    175.9     79.8     79.8
+5         top to partition  121.6    167.3     34.4     61.1
+5         partition to top  57.2     124.5     34.8     75.0
+5         ring              76.4     76.4      32.5     32.5
 ========  ================  =======  ========  =======  ========
 
 Whole unit
 ----------
 
-Insertion is the latest ``clk`` sink of the unit and spread the late arrivals' range, from flat timing. Skew with no credit is the latest late arrival less the earliest early one, from flat timing. Skew with the trunk credited is the clock report's across both levels (``scripts/clock_report.tcl``), which takes the derates only on the unshared tree, as the specification's skew budget counts them, and is the figure judged; the trunk shared by every path is worth 13.5 ps at SS. The limits are 600 ps and 100 ps.
+Insertion is the latest ``clk`` sink of the unit and spread the late arrivals' range, from flat timing. Skew with no credit is the latest late arrival less the earliest early one, from flat timing. Skew with the trunk credited is the clock report's across both levels (``scripts/clock_report.tcl``), which takes the derates only on the unshared tree, as the specification's skew budget counts them, and is the figure judged; the trunk shared by every path is worth 13.6 ps at SS. The limits are 600 ps and 100 ps.
 
 ======  =====  =========  ========  =============  ==========  ===============  ====================
 corner  mode   setup WNS  hold WNS  clk insertion  clk spread  skew, no credit  skew, trunk credited
 ======  =====  =========  ========  =============  ==========  ===============  ====================
-SS      func   3.8        21.1      471.3          56.2        113.5            99.6
-SS      shift  778.4      27.5      462.3          47.2        104.5            none
-FF      func   178.2      2.7       305.1          45.4        80.1             68.8
-FF      shift  891.1      8.9       297.2          37.4        72.1             none
+SS      func   -58.1      26.6      439.8          49.7        103.0            86.3
+SS      shift  765.0      28.0      433.2          43.0        96.4             none
+FF      func   182.9      5.0       280.7          37.9        70.9             58.7
+FF      shift  884.6      5.0       279.1          35.6        67.9             none
 ======  =====  =========  ========  =============  ==========  ===============  ====================
 
 Partition port budgets
@@ -97,10 +97,10 @@ scan_out        output     ring_clk  3000     0
 Misses
 ------
 
-* position 0 sink spread 47.7 ps nominal (50.1 ps derated) against 35 ps at SS
-* position 1 sink spread 47.7 ps nominal (50.1 ps derated) against 35 ps at SS
-* position 2 sink spread 47.8 ps nominal (50.2 ps derated) against 35 ps at SS
-* position 3 sink spread 47.8 ps nominal (50.2 ps derated) against 35 ps at SS
-* position 4 sink spread 47.7 ps nominal (50.1 ps derated) against 35 ps at SS
-* position 5 sink spread 47.7 ps nominal (50.1 ps derated) against 35 ps at SS
-* partition pin spread 8.3 ps nominal (216.7 to 225.4 ps derated) against 5 ps at SS
+* position 0 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
+* position 1 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
+* position 2 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
+* position 3 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
+* position 4 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
+* position 5 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
+* flat setup -58.1 ps at SS func

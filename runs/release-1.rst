@@ -210,3 +210,44 @@ The two failures:
 
 ``ir`` stays the 'tool:' row (sign-off 1.6d, unchanged: 11.0% by its point-load model), and ``goals`` the
 throughput row (1.9095 against 1.95).
+
+The own scripts followed in the same run (``make own-scripts``, then ``make check-bad-scripts``), and the run ended
+at 02:11 with status 2, from the top's sign-off and two own scripts:
+
+.. code-block:: text
+
+   check-xprop, check-xprop-netlist        XPROP PASS (both)
+   check-scan (partition, top)             FLUSH PASS (both)
+   check-clocks, partition SS              spread clk 44.2, latency mean 225.5, sram_offset -19.6
+   check-clocks, top SS                    partition pins late 185.1 .. 186.6, skew derated 86.3 (limit 100),
+                                           insertion 435.5 (limit 600)
+   check-clocks, top FF                    skew derated 58.7, insertion 273.1
+   check-ir-top                            VDD 1.56 %, VSS 1.65 % (limit 2.0)
+   check-targets                           TARGETS PASS: hold buffers partition 3.62 %, top 4.49 %, unit 3.74 %;
+                                           SLVT partition 16.89 %, top 0 %, unit 14.68 %; channels 9.98 um;
+                                           IR per rail 2.33 % VDD, 2.38 % VSS (limit 3)
+   check-flat                              FAIL at SS func: setup -58.1 ps (TNS -66.2 ps), hold +26.6 ps;
+                                           SS shift, FF func and FF shift pass (hold +5.0 ps at FF)
+   check-positions                         FAIL: sink spread 44.2 ps at each position, and the flat setup miss
+   check-bad-scripts                       every own script failed on its bad inputs
+
+The flat setup misses are the two chain inputs that sign-off's setup item names too: ``scan_in[10]`` to
+``gen_part[4]``'s first chain register (-58.1 ps) and ``scan_in[12]`` to ``gen_part[5]``'s (-8.0 ps), in func
+against the ports' 450 ps budget. Flat timing reads the first 38.8 ps worse than sign-off does through the
+partition's view, which times the pin for a sharp edge where the top delivers 65.9 ps. The partition pins'
+arrival spread is met: 1.5 ps at SS in the clock report (limit 5 ps), from the trim's RVT sizes and 1 ps aim
+(clock-7), where the adopted top had 8.0 ps; at FF the pins spread over 12.1 ps (flat). The hold buffers, 4.49%
+of the top's cell area, come from the chains stitched along the tree (top-grt-8), where the adopted top had 9.70%.
+The position table of this run is ``doc/positions.rst``.
+
+Fifth start (commit b96dc94, same clone)
+----------------------------------------
+
+``make signoff`` gained a last ECO round of the top (``top-eco-fix``: slew, setup and hold, without sizing the
+clock again) for the two sign-off failures above. The clone was moved to b96dc94, which differs from 9eb56eb only
+in the root Makefile and in documents and records, and the run was started again at 02:18; every step up to the
+top's hold round was kept, and the new round, the top's views, its sign-off and the own scripts run again. A trial
+of the same round on a copy of the top's database, at 4 threads, read setup -31.5 ps under functional case
+analysis before its repair and +21.4 ps after it, inserted 6 slew buffers on 5 nets and 8 hold buffers, and
+stopped on DRT-1231 on its first route try; it was stopped when the start above began, so no routed figure came
+from it. Whether flat timing's chain-input miss closes with the round's 20 ps setup margin is not known yet.

@@ -130,3 +130,6 @@ release-1,hsr_part,sign-off,10.5,,4.2,0,0,5184,,make signoff on a clean clone of
 part-clock-2,hsr_part,clock report of release-1,,,,,,,,sink spread 43.4 ps at SS: two SRAM clock pins behind leaf splits placed at the SRAMs' corners (fixed in the ECO's split; not yet built) and the depth test's gated leaves 13 ps after the median
 clock-7,hsr_top,clock trim of top-eco-3 (no routing),,,,,,,,partition pin spread at SS 7.7 -> 1.1 ps with RVT sizes and a 1 ps aim on the pin buffers; FF 14.6 -> 16.5 ps; not yet built
 part-cts-09,hsr_part,tree stage (four trials) and global route,-8.4,,-12.2,,,,,clock gates clustered by 5: better at the tree stage (flops p1..p99 25.6 -> 19.4 ps) but worse at global route (spread 57.1 against 40.5 ps; setup -8.4 against +2.7 ps); not adopted
+release-1b,hsr_part,sign-off,19.5,,9.2,0,0,5179,32689,"make signoff fourth start on a clean clone of 9eb56eb: partition ECO routed to 0 on the first try; SIGNOFF PASS hsr_part (27 passed); IR 0.77%; clock report spread 44.2 ps (runs/release-1.rst)"
+release-1c,hsr_top,sign-off,-19.3,,8.1,0,0,4655,29564,"make signoff fourth start: top after two ECO rounds; SIGNOFF FAIL on 26 SS slew pins (one scan-enable leaf, one partition chain input) and -19.3 ps setup on scan_in[10]; ir tool row and goals open; DRC and LVS pass (runs/release-1.rst)"
+release-1d,flat,own scripts,-58.1,-66.2,5.0,,,,,"own scripts of the fourth start: flat SS func setup -58.1 ps on two chain inputs; skew 86.3 ps; insertion 435.5 ps; partition pin spread 1.5 ps; hold buffers top 4.49%; IR per rail 2.33/2.38%; check-bad-scripts pass (runs/release-1.rst)"

@@ -12,19 +12,21 @@ The routed top (350.838 x 336.42 um, release-1 after its two ECO rounds), from t
 abstracts, the upper row mirrored so that every partition pin faces the spine, and the spine's routing between the
 rows.
 
-**Status: `hsr_part` SIGNOFF PASS; `hsr_top` SIGNOFF OPEN with only its 'tool:' IR row and the throughput goal
-open; release 1.0 not yet made.** The RTL and its testbench pass, with mutants, coverage and the eight-cycle kill-mask
-check at both levels, and the RTL is frozen. The partition floorplan was designed again at the specified 54%, and the
-adopted ``u`` outline is signed off (part-signoff-10: setup +12.7 ps, hold +2.7 ps, no DRC marker or LVS short, 0.77%
-of IR drop), and signed off again when built from a clean checkout of the committed flow (part-signoff-11). The top
-after its two ECO rounds (top-eco-3) passes every check of sign-off but the two open rows (top-signoff-9: setup
-+28.8 ps, hold +5.4 ps, DRC and LVS clean), and its own IR solution gives 1.67% and 1.55% against 2.0%. Flat timing
-across both levels meets setup and hold at SS and FF in both modes (flat-6), with 471.3 ps of insertion against
-600 ps, and skew across the levels is 99.6 ps against 100 ps (clock-6). The release run, one `make signoff` from a
-clean checkout, signed off the partition (SIGNOFF PASS, setup +10.5 ps, hold +4.2 ps) and took the top through
-both ECO rounds and its views on commit f8123b6 and a fix of `make signoff` on a branch, whose clone was lost with
-the machine before the top's sign-off ran. It was started again on main at 9eb56eb, whose clock trim changes
-the ECO steps; the record is `runs/release-1.rst`. Every open item stands in `signoff/pending` or the table
+**Status: release 1.0 not yet made. In the release run (`make signoff` on a clean clone of main at 9eb56eb),
+`hsr_part` gives SIGNOFF PASS and `hsr_top` SIGNOFF FAIL: 26 pins over the slew limit at SS and one setup path at
+-19.3 ps, besides its 'tool:' IR row and the throughput goal. A last ECO round of the top for them is committed
+(b96dc94) and runs in the same clone; it has not reached sign-off yet.** The RTL and its testbench pass, with
+mutants, coverage and the eight-cycle kill-mask check at both levels, and the RTL is frozen. The partition
+floorplan was designed again at the specified 54%, and the adopted ``u`` outline is signed off (part-signoff-10:
+setup +12.7 ps, hold +2.7 ps, no DRC marker or LVS short, 0.77% of IR drop), again when built from a clean checkout
+(part-signoff-11), and again in the release run (setup +19.5 ps, hold +9.2 ps). The top of the adopted build after
+its two ECO rounds (top-eco-3) passed every check of sign-off but the two open rows (top-signoff-9: setup +28.8 ps,
+hold +5.4 ps, DRC and LVS clean), and flat timing met setup and hold at SS and FF in both modes (flat-6). The
+release's top, built on the release partition with the clock trim that aims the partition pins within 1 ps and
+with its hold chains stitched along the tree, brings skew across the levels to 86.3 ps against 100 ps, the
+partition pins' spread to 1.5 ps against 5 ps and its hold buffers to 4.49% of its cell area, with DRC and LVS
+clean; its sign-off fails on one scan-enable leaf's slew and on a partition chain input's setup, which flat timing
+reads at -58.1 ps. The record is `runs/release-1.rst`. Every open item stands in `signoff/pending` or the table
 below with its figure.
 
 ![hsr_part routed](doc/images/hsr_part_routed.png)
@@ -53,22 +55,22 @@ register-file view, so the timing and power figures that include the register fi
 | channels between partitions | at most 12 um | 9.978 um | top-grt-7, `targets.py` |
 | partition setup and hold | met at SS and FF | +12.7 ps, +2.7 ps; rebuilt from the committed flow +14.4 ps, +3.2 ps; release run +19.5 ps, +9.2 ps | part-signoff-10, part-signoff-11, release-1 |
 | top setup and hold | met at SS and FF | +28.8 ps, +5.4 ps after the second ECO round (first round: hold -2.2 ps at FF on 2 of 14,491 endpoints); release run -19.3 ps, +8.1 ps, **setup not met** on one chain input, for the last ECO round that is not yet run through sign-off | top-signoff-9, top-signoff-7, release-1 |
-| flat setup and hold, both levels | met | setup +3.8 ps at SS, hold +2.7 ps at FF, met in func and shift; every boundary path met at every position | flat-6 |
+| flat setup and hold, both levels | met | setup +3.8 ps at SS, hold +2.7 ps at FF, met in func and shift; every boundary path met at every position; release run: setup -58.1 ps at SS in func on two chain inputs, **not met**, hold +5.0 ps | flat-6, release-1 |
 | global-route overflow | 0 | partition 0; top 0 | part-grt-13, top-grt-7, top-grt-8 |
 | routing violations | 0 | partition 0; top 0 after its ECO rounds | part-eco-4, top-eco-3, release-1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the adopted database and again on the one rebuilt from the committed flow; SIGNOFF PASS in the release run (27 checks, the lock compared by `signoff lock`) | part-signoff-10, part-signoff-11, release-1 |
 | DRC and LVS on the GDS | clean | no marker judged and no short at either level | part-signoff-10, top-signoff-9 |
 | partition static IR drop | at most 1.0% | 0.77% VDD, 0.73% VSS; release run 0.77% | part-signoff-10, release-1 |
-| top static IR drop | at most 2.0% | 1.67% VDD, 1.55% VSS by the own solution that stands in for sign-off's 'tool:' row (sign-off's point-load figure 8.09% / 11.0%) | top-signoff-9 (`check-ir-top`) |
-| static IR drop per rail, both levels | at most 3% (1.0% + 2.0%) | 2.44% VDD, 2.28% VSS | part-signoff-10 with top-signoff-9 (`targets.py`) |
-| partition latency, pin to sinks | at most 300 ps at SS, published, 10 ps tolerance | 225.0 ps SS, 136.7 ps FF (published); 230.9 to 235.5 ps at the six positions against 236.2 ps with the late derate | part-clock-1, flat-6 |
+| top static IR drop | at most 2.0% | 1.67% VDD, 1.55% VSS by the own solution that stands in for sign-off's 'tool:' row (sign-off's point-load figure 8.09% / 11.0%); release run 1.56% / 1.65% | top-signoff-9, release-1 (`check-ir-top`) |
+| static IR drop per rail, both levels | at most 3% (1.0% + 2.0%) | 2.44% VDD, 2.28% VSS; release run 2.33% / 2.38% | part-signoff-10 with top-signoff-9, release-1 (`targets.py`) |
+| partition latency, pin to sinks | at most 300 ps at SS, published, 10 ps tolerance | 225.0 ps SS, 136.7 ps FF (published); 230.9 to 235.5 ps at the six positions against 236.2 ps with the late derate; release run 225.5 ps SS, 137.1 ps FF, 232.1 to 235.7 ps at the positions | part-clock-1, flat-6, release-1 |
 | partition sink spread, flops and SRAM clock pins | at most 35 ps | 47.8 ps at SS, 27.4 ps at FF; release run 44.2 ps at SS (flops 22.4 ps, SRAM clock pins 23.1 ps among themselves, 19.6 ps early), **not met** | part-clock-1, release-1 |
 | partition clock slew | at most 60 ps at TT | 47.1 ps; rebuilt from the committed flow 75.0 ps on 2 pins before the slew repair, 50.4 ps after it; release run 57.9 ps | part-signoff-10, part-rebuild-1, part-signoff-11, release-1 |
-| partition clock pin arrival spread | at most 5 ps | 8.0 ps at SS (the middle column early), **not met** | clock-6 |
-| clock insertion to any flop or SRAM pin | at most 600 ps | 471.3 ps at SS (468.7 ps in the clock report) | flat-6, clock-6 |
-| skew across partitions and top | at most 100 ps | 99.6 ps at SS with the derates on the unshared tree (113.5 ps with no credit for the shared trunk) | clock-6, flat-6 |
-| hold buffers | under 10% of cell area | partition 3.67%; top 9.70% after its two ECO rounds, 4.11% at global route with its chains stitched along the tree | top-signoff-9 (`targets.py`), top-grt-8 |
-| SLVT cells | at most 35% | partition 16.87%, top 0%, unit 14.37% | top-signoff-9 (`targets.py`) |
+| partition clock pin arrival spread | at most 5 ps | 8.0 ps at SS (the middle column early), not met at clock-6; release run 1.5 ps at SS, met (12.1 ps at FF in flat timing) | clock-6, release-1 |
+| clock insertion to any flop or SRAM pin | at most 600 ps | 471.3 ps at SS (468.7 ps in the clock report); release run 439.8 ps (435.5 ps) | flat-6, clock-6, release-1 |
+| skew across partitions and top | at most 100 ps | 99.6 ps at SS with the derates on the unshared tree (113.5 ps with no credit for the shared trunk); release run 86.3 ps (103.0 ps with no credit) | clock-6, flat-6, release-1 |
+| hold buffers | under 10% of cell area | partition 3.67%; top 9.70% after its two ECO rounds, 4.11% at global route with its chains stitched along the tree; release run partition 3.62%, top 4.49%, unit 3.74% | top-signoff-9 (`targets.py`), top-grt-8, release-1 |
+| SLVT cells | at most 35% | partition 16.87%, top 0%, unit 14.37%; release run 16.89%, 0%, 14.68% | top-signoff-9, release-1 (`targets.py`) |
 
 `PARTITIONS` is 6 because six copies come nearest 172,000 cells (seven give about 215,000 and eight about 243,000).
 The throughput goal needs at least seven: the RTL before the issue register gave 1.913 blocks per cycle at six,
@@ -136,35 +138,42 @@ Closed:
   adopted, its plan reviewed before any run (FR1 to FR11 in the design review), its pins frozen in
   `flow/hsr_part/pin_placement_u.tcl`, and the own floorplan check holding it.
 - Partition sign-off: SIGNOFF PASS (part-signoff-10 on part-eco-4), and SIGNOFF PASS again on the partition built
-  from a clean checkout of the committed flow, whose ECO now repairs clock slew (part-signoff-11 on part-eco-5).
+  from a clean checkout of the committed flow, whose ECO now repairs clock slew (part-signoff-11 on part-eco-5), and in
+  the release run.
 - Top: setup met at sign-off and flat after its ECO, which repairs setup as sign-off's functional mode sees it
   (top-eco-2), and hold after its second round (top-eco-3); SIGNOFF OPEN at top-signoff-9 with only the 'tool:' IR
   row and the throughput goal open.
 - Flat timing over both levels met at SS and FF in both modes (flat-6).
 - Clock insertion 471.3 ps against 600 ps, skew 99.6 ps against 100 ps, and hold met on every boundary path at every
   position (flat-6, clock-6).
+- In the release run: skew 86.3 ps against 100 ps, insertion 439.8 ps, the partition pins within 1.5 ps at SS, hold
+  buffers 4.49% of the top's cell area and 3.74% of the unit's, IR per rail 2.33% and 2.38% against 3%, every
+  boundary path's hold met at every position, and every own script failing on its bad inputs.
 - Hand-off views of both levels with a read-back of each (`make views`), and the per-position table
   (`scripts/position_table.py`).
 
 Open (each with its figure in `signoff/pending` or the table above):
 
+- Release 1.0: the release run's top fails sign-off on 26 SS slew pins (25 scan-enable pins on the leaf
+  `scan_en_leaf_15`, up to 336.5 ps against 320 ps, and `gen_part[4].u_part/scan_in[0]` at 65.9 ps against the
+  view's 60 ps) and on -19.3 ps of setup from `scan_in[10]` to that input, both left by the hold round's route; flat
+  timing reads the same input at -58.1 ps and `scan_in[12]` at -8.0 ps. The last ECO round (`top-eco-fix` in
+  `make signoff`) repairs slew, setup and hold on them; its run, the top's sign-off on it and the own scripts after
+  it had not ended when this was written, and the release record, this file and `signoff/pending` are to be
+  brought to them.
 - Throughput at six partitions (1.9095 against 1.95).
-- The partition's sink spread, 47.8 ps against 35 ps at SS (the SRAM clock pins 21.7 ps early on the mean and 19.8 ps
-  spread among themselves), and the partition pins' arrival spread, 8.0 ps against 5 ps (the middle column early).
-  Skew across the levels is met with both (99.6 ps, clock-6). Release-1's partition gives 43.4 ps; two SRAM clock
-  pins stood behind leaf buffers that the ECO's slew repair had placed at the SRAMs' corners, and the depth test's
-  gated leaves came 13 ps after the flops' median behind a level-2 net of the clock gates' tree with a 75 ps edge
-  (part-clock-2). Two changes were made after release-1 and are not yet built: the split buffer goes to the pins
-  it drives (part-clock-2), and the top's partition pin buffers also try RVT sizes and aim within 1 ps, which took
-  the pins from 7.7 to 1.1 ps at SS on top-eco-3 before routing (clock-7). Clustering the clock gates by five
-  narrowed the flops at the tree stage but widened the spread at global route (57.1 against 40.5 ps), so it was not
-  adopted (part-cts-09).
-- The top's hold buffers are 9.70% of its cell area after its two ECO rounds on the signed-off layout; stitching its
-  chains along the tree takes them to 4.11% at global route (top-grt-8), which the release run routes.
-- Release 1.0: one `make signoff` from a clean checkout, the release record and the documents brought to it.
-- IR: sign-off's top figure loads each partition at the middles of its supply pins (8.09% and 11.0% at
-  top-signoff-9), so it stays a 'tool:' row (top-ir-1), and `make check-ir-top` (`scripts/top_ir.tcl`) stands in for
-  it: 1.67% and 1.55%, within the top's 2.0%, and 2.44% and 2.28% with the partition, within 3%.
+- The partition's sink spread, 44.2 ps against 35 ps at SS in the release run (47.8 ps on the adopted partition): the
+  flops span 22.4 ps and the SRAM clock pins 23.1 ps among themselves, 19.6 ps early on the mean. Moving the leaf
+  split buffers to their pins (part-clock-2) did not narrow it; sizing after routing keeps the flops near 18 ps, and
+  clustering the clock gates by five widened the spread at global route (part-cts-09). An earlier tap for the depth
+  test's gated branches at the tree stage is not built.
+- The partition pins' spread is met at SS (1.5 ps) but is 12.1 ps at FF in flat timing, which the position table
+  does not judge.
+- Each top ECO round loses 10 to 20 minutes a try to DRT-1231 at scan pins of untouched station flops beside the
+  rerouted nets (two stopped tries in the release's first round, one in the trial of the last round).
+- IR: sign-off's top figure loads each partition at the middles of its supply pins (11.0% in the release run), so it
+  stays a 'tool:' row (top-ir-1), and `make check-ir-top` (`scripts/top_ir.tcl`) stands in for it: 1.56% and 1.65%,
+  within the top's 2.0%, and 2.33% and 2.38% with the partition, within 3% (release run).
 
 Tool rows: `hsr_top:ir` (above). The own check standing in is `scripts/top_ir.tcl` (`make check-ir-top`), which is
 seen to fail on a bad power table and on a missing database.
