@@ -6,8 +6,10 @@ contains six placements of the partition ``hsr_part`` and the spine logic, route
 its own power mesh on M8 and M9. Rasterizer ports, the ring, the clocks, the resets and scan are on the west edge,
 and the shade-request and kill-mask ports on the east edge. The port formats, handshakes and registers are given in
 the interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). The partition is
-signed off (part-signoff-10). The top passes every sign-off check apart from its 'tool:' IR row and the throughput
-goal (top-signoff-9). Release 1.0 has not been made yet, so the views below are not a release. The misses that the chip must know of are listed at the end.
+signed off (part-signoff-10, and again in the release run). The top of the adopted build passed every sign-off check
+apart from its 'tool:' IR row and the throughput goal (top-signoff-9); the release run's top fails sign-off on one
+scan-enable leaf's slew and on a partition chain input's setup, which a last ECO round is to repair (the README).
+Release 1.0 has not been made yet, so the views below are not a release. The misses that the chip must know of are listed at the end.
 
 Hand-off views
 --------------
@@ -159,8 +161,13 @@ Listed misses
 Each miss stands in ``signoff/pending`` with its cause. Those that reach the chip are:
 
 * Throughput: 1.9095 blocks per cycle at six partitions against 1.95. Seven partitions are needed for the goal.
-* Clock spread: the partition's sinks span 47.8 ps at SS against 35 ps, and the six partition pins 8.0 ps against
-  5 ps. Skew across the levels meets its 100 ps with them (99.6 ps), by 0.4 ps.
+* Clock spread: the partition's sinks span 47.8 ps at SS against 35 ps (44.2 ps in the release run). The six
+  partition pins spread 8.0 ps against 5 ps in the adopted build and 1.5 ps in the release run, where skew across
+  the levels is 86.3 ps against 100 ps (99.6 ps in the adopted build).
 * IR drop: the sign-off command's figure for the top is a point-load estimate (8.09% and 11.0%). The own solution
-  gives 1.67% and 1.55% for the top and 2.44% and 2.28% with a partition, against 3% per rail.
+  gives 1.67% and 1.55% for the top and 2.44% and 2.28% with a partition, against 3% per rail (release run: 1.56%
+  and 1.65%, and 2.33% and 2.38%).
+* Chain inputs: in the release run, flat timing reads -58.1 ps of setup in ``func`` at SS from ``scan_in[10]`` to the
+  first chain register of partition 4, and -8.0 ps from ``scan_in[12]`` to partition 5's, against the ports' 450 ps
+  budget.
 * The register files have a typical-only Liberty, so every figure that includes them is an estimate.

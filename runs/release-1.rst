@@ -245,7 +245,7 @@ Fifth start (commit b96dc94, same clone)
 
 ``make signoff`` gained a last ECO round of the top (``top-eco-fix``: slew, setup and hold, without sizing the
 clock again) for the two sign-off failures above. The clone was moved to b96dc94, which differs from 9eb56eb only
-in the root Makefile and in documents and records, and the run was started again at 02:18; every step up to the
+in the root Makefile and in documents and records, and the run was started again at about 02:16; every step up to the
 top's hold round was kept, and the new round, the top's views, its sign-off and the own scripts run again. A trial
 of the same round on a copy of the top's database, at 4 threads, read setup -31.5 ps under functional case
 analysis before its repair and +21.4 ps after it, inserted 6 slew buffers on 5 nets and 8 hold buffers, and
