@@ -251,3 +251,11 @@ of the same round on a copy of the top's database, at 4 threads, read setup -31.
 analysis before its repair and +21.4 ps after it, inserted 6 slew buffers on 5 nets and 8 hold buffers, and
 stopped on DRT-1231 on its first route try; it was stopped when the start above began, so no routed figure came
 from it. Whether flat timing's chain-input miss closes with the round's 20 ps setup margin is not known yet.
+
+The new round made the same repairs in the release clone at 14 threads as in the trial at 4 (6 slew buffers, setup
++21.4 ps under case analysis after its repair, 8 hold buffers, 17 new or resized cells, 31 and 152 nets routed
+again), and its first route try stopped on DRT-1231 at the same pin,
+``gen_station[1].u_station/gen_part[0].gen_present.block_q[196]/SE``, on the scan-enable leaf that the slew repair
+split. Every DRT-1231 met in the ECO rounds so far names a scan pin (SE or SI) of a scan register that no repair
+changed, on a net that the round routes again; freeing the nets of every register whose scan pin lies on such a net
+before the first try is the next change to the ECO route, and is not made yet.
