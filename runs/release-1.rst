@@ -259,3 +259,20 @@ again), and its first route try stopped on DRT-1231 at the same pin,
 split. Every DRT-1231 met in the ECO rounds so far names a scan pin (SE or SI) of a scan register that no repair
 changed, on a net that the round routes again; freeing the nets of every register whose scan pin lies on such a net
 before the first try is the next change to the ECO route, and is not made yet.
+
+The second route try of the last round, with that register's nets freed, ended with 0 violations in 7 passes
+(1079 / 374 / 318 / 8 / 10 / 4 / 0) at 02:40, the top's views were written and read back by 02:42, and
+``signoff run signoff/hsr_top.toml -j 14 --record`` on the result ended at 02:59:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 410 s
+   PASS  mutants      2 of 2 items passed, 532 s
+   PASS  drc          3 of 3 items passed, 994 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   SIGNOFF OPEN hsr_top (not signed off): 27 passed; open: ir, goals
+   setup_slack_ns=0.006581 hold_slack_ns=0.010021 cell_area_um2=4656.3 placed_cells=29578 clock_slew_ps=49.8
+   slew/func/SS: 0 pins over; worst gen_part[5].u_part/blk_data[119] 48.0 ps (at most 60)
+
+Every check of the top's sign-off passes but the 'tool:' IR row (11.0% by the point-load model) and the throughput
+goal, both listed in the pending list. The own scripts on this top were running when this was written.

@@ -133,3 +133,4 @@ part-cts-09,hsr_part,tree stage (four trials) and global route,-8.4,,-12.2,,,,,c
 release-1b,hsr_part,sign-off,19.5,,9.2,0,0,5179,32689,"make signoff fourth start on a clean clone of 9eb56eb: partition ECO routed to 0 on the first try; SIGNOFF PASS hsr_part (27 passed); IR 0.77%; clock report spread 44.2 ps (runs/release-1.rst)"
 release-1c,hsr_top,sign-off,-19.3,,8.1,0,0,4655,29564,"make signoff fourth start: top after two ECO rounds; SIGNOFF FAIL on 26 SS slew pins (one scan-enable leaf, one partition chain input) and -19.3 ps setup on scan_in[10]; ir tool row and goals open; DRC and LVS pass (runs/release-1.rst)"
 release-1d,flat,own scripts,-58.1,-66.2,5.0,,,,,"own scripts of the fourth start: flat SS func setup -58.1 ps on two chain inputs; skew 86.3 ps; insertion 435.5 ps; partition pin spread 1.5 ps; hold buffers top 4.49%; IR per rail 2.33/2.38%; check-bad-scripts pass (runs/release-1.rst)"
+release-1e,hsr_top,sign-off,6.6,,10.0,0,0,4656,29578,"make signoff fifth start (b96dc94, same clone): the last ECO round (6 slew buffers, setup repair, 8 hold buffers) routed to 0 on its second try; SIGNOFF OPEN hsr_top with only the ir tool row and goals open, 27 passed (runs/release-1.rst)"

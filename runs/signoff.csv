@@ -18,16 +18,16 @@ hsr_part,wire_length_um,228652
 hsr_top,bench_blocks_per_cycle,1.9095
 hsr_top,bench_cycles,26908
 hsr_top,bench_single_tile_blocks_per_cycle,1.9253
-hsr_top,cell_area_um2,4654.93
+hsr_top,cell_area_um2,4656.34
 hsr_top,core_area_um2,116549
 hsr_top,die_area_um2,118029
 hsr_top,excepted_endpoints,108
 hsr_top,exceptions,8
-hsr_top,hold_slack_ns,0.008056
+hsr_top,hold_slack_ns,0.010021
 hsr_top,max_delays_ns,1
 hsr_top,period_ns,1
-hsr_top,power_mw,631.818
-hsr_top,setup_slack_ns,-0.019303
+hsr_top,power_mw,631.819
+hsr_top,setup_slack_ns,0.006581
 hsr_top,synth_cells,20950
 hsr_top,timed_endpoints,29706
-hsr_top,wire_length_um,406836
+hsr_top,wire_length_um,406875

@@ -12,10 +12,11 @@ The routed top (350.838 x 336.42 um, release-1 after its two ECO rounds), from t
 abstracts, the upper row mirrored so that every partition pin faces the spine, and the spine's routing between the
 rows.
 
-**Status: release 1.0 not yet made. In the release run (`make signoff` on a clean clone of main at 9eb56eb),
-`hsr_part` gives SIGNOFF PASS and `hsr_top` SIGNOFF FAIL: 26 pins over the slew limit at SS and one setup path at
--19.3 ps, besides its 'tool:' IR row and the throughput goal. A last ECO round of the top for them is committed
-(b96dc94) and runs in the same clone; it has not reached sign-off yet.** The RTL and its testbench pass, with
+**Status: release 1.0 not yet complete. In the release run (`make signoff` on a clean clone of main, 9eb56eb and
+then b96dc94, which added a last ECO round of the top), `hsr_part` gives SIGNOFF PASS and `hsr_top` SIGNOFF OPEN
+with only its 'tool:' IR row and the throughput goal open (setup +6.6 ps, hold +10.0 ps); the own scripts on that top
+had not ended when this was written. Before the last round the top failed on 26 SS slew pins and one setup path
+(-19.3 ps).** The RTL and its testbench pass, with
 mutants, coverage and the eight-cycle kill-mask check at both levels, and the RTL is frozen. The partition
 floorplan was designed again at the specified 54%, and the adopted ``u`` outline is signed off (part-signoff-10:
 setup +12.7 ps, hold +2.7 ps, no DRC marker or LVS short, 0.77% of IR drop), again when built from a clean checkout
@@ -158,9 +159,9 @@ Open (each with its figure in `signoff/pending` or the table above):
   `scan_en_leaf_15`, up to 336.5 ps against 320 ps, and `gen_part[4].u_part/scan_in[0]` at 65.9 ps against the
   view's 60 ps) and on -19.3 ps of setup from `scan_in[10]` to that input, both left by the hold round's route; flat
   timing reads the same input at -58.1 ps and `scan_in[12]` at -8.0 ps. The last ECO round (`top-eco-fix` in
-  `make signoff`) repairs slew, setup and hold on them; its run, the top's sign-off on it and the own scripts after
-  it had not ended when this was written, and the release record, this file and `signoff/pending` are to be
-  brought to them.
+  `make signoff`) repaired them: the top's sign-off then gives SIGNOFF OPEN with only the 'tool:' IR row and the
+  throughput goal open (setup +6.6 ps, hold +10.0 ps, no slew pin over). The own scripts on that top, flat timing
+  among them, had not ended when this was written, so the `flat_setup` row stands.
 - Throughput at six partitions (1.9095 against 1.95).
 - The partition's sink spread, 44.2 ps against 35 ps at SS in the release run (47.8 ps on the adopted partition): the
   flops span 22.4 ps and the SRAM clock pins 23.1 ps among themselves, 19.6 ps early on the mean. Moving the leaf
