@@ -26,8 +26,8 @@ hold +5.4 ps, DRC and LVS clean), and flat timing met setup and hold at SS and F
 release's top, built on the release partition with the clock trim that aims the partition pins within 1 ps and
 with its hold chains stitched along the tree, brings skew across the levels to 86.3 ps against 100 ps, the
 partition pins' spread to 1.5 ps against 5 ps and its hold buffers to 4.49% of its cell area, with DRC and LVS
-clean; its sign-off fails on one scan-enable leaf's slew and on a partition chain input's setup, which flat timing
-reads at -58.1 ps. The record is `runs/release-1.rst`. Every open item stands in `signoff/pending` or the table
+clean; before the last ECO round its sign-off failed on one scan-enable leaf's slew and on a partition chain
+input's setup, which flat timing read at -58.1 ps. The record is `runs/release-1.rst`. Every open item stands in `signoff/pending` or the table
 below with its figure.
 
 ![hsr_part routed](doc/images/hsr_part_routed.png)
