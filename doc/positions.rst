@@ -1,7 +1,7 @@
 Partition positions
 ===================
 
-This file is written by ``scripts/position_table.py`` from the flat timing and clock reports of run release-1 (the fourth start, on the top after its two ECO rounds, with the release partition). Times are in ps, from the ``clk`` port, on the late arrival with the 5% derate.
+This file is written by ``scripts/position_table.py`` from the flat timing and clock reports of run release-1 (the fifth start, on the top after its last ECO round, with the release partition). Times are in ps, from the ``clk`` port, on the late arrival with the 5% derate.
 
 Clock by position
 -----------------
@@ -27,24 +27,24 @@ Worst hold slack of the paths into each copy, out of it and along the ring throu
 ========  ================  =======  ========  =======  ========
 position  paths             SS func  SS shift  FF func  FF shift
 ========  ================  =======  ========  =======  ========
-0         top to partition  124.9    168.6     33.5     65.6
-0         partition to top  60.8     102.5     40.3     50.9
+0         top to partition  124.5    168.7     33.4     65.7
+0         partition to top  60.7     102.4     40.3     50.8
 0         ring              144.5    144.5     66.2     66.2
-1         top to partition  117.3    158.5     32.4     62.1
-1         partition to top  63.3     103.2     36.9     51.6
+1         top to partition  117.4    158.6     32.5     62.1
+1         partition to top  62.3     103.1     36.0     51.6
 1         ring              175.4    175.4     81.4     81.4
-2         top to partition  116.4    165.5     39.5     70.8
-2         partition to top  66.5     93.0      28.4     43.4
+2         top to partition  116.3    165.5     39.4     70.8
+2         partition to top  66.5     93.0      28.4     43.3
 2         ring              174.2    174.2     79.8     79.8
 3         top to partition  117.5    162.2     41.6     66.3
 3         partition to top  70.8     89.2      31.1     40.8
 3         ring              174.2    174.2     79.8     79.8
-4         top to partition  125.0    168.0     35.4     62.5
-4         partition to top  59.0     124.5     34.7     79.2
+4         top to partition  125.0    168.0     35.6     62.5
+4         partition to top  58.0     124.5     33.9     79.2
 4         ring              175.9    175.9     79.8     79.8
-5         top to partition  121.6    167.3     34.4     61.1
-5         partition to top  57.2     124.5     34.8     75.0
-5         ring              76.4     76.4      32.5     32.5
+5         top to partition  121.8    167.3     35.5     61.1
+5         partition to top  56.8     124.4     34.3     74.9
+5         ring              76.3     76.3      32.5     32.5
 ========  ================  =======  ========  =======  ========
 
 Whole unit
@@ -55,9 +55,9 @@ Insertion is the latest ``clk`` sink of the unit and spread the late arrivals' r
 ======  =====  =========  ========  =============  ==========  ===============  ====================
 corner  mode   setup WNS  hold WNS  clk insertion  clk spread  skew, no credit  skew, trunk credited
 ======  =====  =========  ========  =============  ==========  ===============  ====================
-SS      func   -58.1      26.6      439.8          49.7        103.0            86.3
+SS      func   -5.9       26.6      439.8          49.7        103.0            86.3
 SS      shift  765.0      28.0      433.2          43.0        96.4             none
-FF      func   182.9      5.0       280.7          37.9        70.9             58.7
+FF      func   182.8      5.0       280.7          37.9        70.8             58.7
 FF      shift  884.6      5.0       279.1          35.6        67.9             none
 ======  =====  =========  ========  =============  ==========  ===============  ====================
 
@@ -103,4 +103,4 @@ Misses
 * position 3 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
 * position 4 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
 * position 5 sink spread 44.2 ps nominal (46.4 ps derated) against 35 ps at SS
-* flat setup -58.1 ps at SS func
+* flat setup -5.9 ps at SS func

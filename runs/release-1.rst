@@ -276,3 +276,22 @@ The second route try of the last round, with that register's nets freed, ended w
 
 Every check of the top's sign-off passes but the 'tool:' IR row (11.0% by the point-load model) and the throughput
 goal, both listed in the pending list. The own scripts on this top were running when this was written.
+
+The own scripts on that top ended at about 03:55, and the run ended with status 2, from flat timing and the
+position table:
+
+.. code-block:: text
+
+   check-xprop, check-xprop-netlist, check-scan   XPROP PASS, FLUSH PASS
+   check-clocks, top SS                           skew derated 86.3 (limit 100), insertion 435.5 (limit 600)
+   check-ir-top                                   VDD 1.56 %, VSS 1.65 %
+   check-targets                                  TARGETS PASS (top hold buffers 4.50 %)
+   check-flat                                     FAIL at SS func: setup -5.9 ps (one endpoint), hold +26.6 ps;
+                                                  SS shift, FF func and FF shift pass (hold +5.0 ps at FF)
+   check-positions                                FAIL: sink spread 44.2 ps at each position, and the flat miss
+   check-bad-scripts                              every own script failed on its bad inputs
+
+The last round closed ``scan_in[10]`` into ``gen_part[4]``; the flat miss left is ``scan_in[12]`` into
+``gen_part[5]``'s first chain register, -5.9 ps, which sign-off through the partition's view passes. Release 1.0
+therefore stands at: partition SIGNOFF PASS, top SIGNOFF OPEN with the 'tool:' IR row and the throughput goal, and
+two own targets missed (the partition's sink spread, and flat setup on one chain input by 5.9 ps).

@@ -134,3 +134,4 @@ release-1b,hsr_part,sign-off,19.5,,9.2,0,0,5179,32689,"make signoff fourth start
 release-1c,hsr_top,sign-off,-19.3,,8.1,0,0,4655,29564,"make signoff fourth start: top after two ECO rounds; SIGNOFF FAIL on 26 SS slew pins (one scan-enable leaf, one partition chain input) and -19.3 ps setup on scan_in[10]; ir tool row and goals open; DRC and LVS pass (runs/release-1.rst)"
 release-1d,flat,own scripts,-58.1,-66.2,5.0,,,,,"own scripts of the fourth start: flat SS func setup -58.1 ps on two chain inputs; skew 86.3 ps; insertion 435.5 ps; partition pin spread 1.5 ps; hold buffers top 4.49%; IR per rail 2.33/2.38%; check-bad-scripts pass (runs/release-1.rst)"
 release-1e,hsr_top,sign-off,6.6,,10.0,0,0,4656,29578,"make signoff fifth start (b96dc94, same clone): the last ECO round (6 slew buffers, setup repair, 8 hold buffers) routed to 0 on its second try; SIGNOFF OPEN hsr_top with only the ir tool row and goals open, 27 passed (runs/release-1.rst)"
+release-1f,flat,own scripts,-5.9,-5.9,5.0,,,,,"own scripts of the fifth start: flat SS func setup -5.9 ps on scan_in[12] into gen_part[5]; every other flat corner and mode met; skew 86.3 ps; insertion 435.5 ps; top hold buffers 4.50%; check-bad-scripts pass (runs/release-1.rst)"

@@ -14,8 +14,9 @@ rows.
 
 **Status: release 1.0 not yet complete. In the release run (`make signoff` on a clean clone of main, 9eb56eb and
 then b96dc94, which added a last ECO round of the top), `hsr_part` gives SIGNOFF PASS and `hsr_top` SIGNOFF OPEN
-with only its 'tool:' IR row and the throughput goal open (setup +6.6 ps, hold +10.0 ps); the own scripts on that top
-had not ended when this was written. Before the last round the top failed on 26 SS slew pins and one setup path
+with only its 'tool:' IR row and the throughput goal open (setup +6.6 ps, hold +10.0 ps). Its own scripts pass but
+flat timing, which misses setup by 5.9 ps on one chain input at SS in func, and the position table, which also
+lists the partition's sink spread. Before the last round the top failed on 26 SS slew pins and one setup path
 (-19.3 ps).** The RTL and its testbench pass, with
 mutants, coverage and the eight-cycle kill-mask check at both levels, and the RTL is frozen. The partition
 floorplan was designed again at the specified 54%, and the adopted ``u`` outline is signed off (part-signoff-10:
@@ -55,8 +56,8 @@ register-file view, so the timing and power figures that include the register fi
 | top outline | at most 124,000 um2 | 118,029 um2 (350.838 x 336.42 um) | top-grt-7 |
 | channels between partitions | at most 12 um | 9.978 um | top-grt-7, `targets.py` |
 | partition setup and hold | met at SS and FF | +12.7 ps, +2.7 ps; rebuilt from the committed flow +14.4 ps, +3.2 ps; release run +19.5 ps, +9.2 ps | part-signoff-10, part-signoff-11, release-1 |
-| top setup and hold | met at SS and FF | +28.8 ps, +5.4 ps after the second ECO round (first round: hold -2.2 ps at FF on 2 of 14,491 endpoints); release run -19.3 ps, +8.1 ps, **setup not met** on one chain input, for the last ECO round that is not yet run through sign-off | top-signoff-9, top-signoff-7, release-1 |
-| flat setup and hold, both levels | met | setup +3.8 ps at SS, hold +2.7 ps at FF, met in func and shift; every boundary path met at every position; release run: setup -58.1 ps at SS in func on two chain inputs, **not met**, hold +5.0 ps | flat-6, release-1 |
+| top setup and hold | met at SS and FF | +28.8 ps, +5.4 ps after the second ECO round (first round: hold -2.2 ps at FF on 2 of 14,491 endpoints); release run +6.6 ps, +10.0 ps after its last ECO round (-19.3 ps before it) | top-signoff-9, top-signoff-7, release-1 |
+| flat setup and hold, both levels | met | setup +3.8 ps at SS, hold +2.7 ps at FF, met in func and shift; every boundary path met at every position; release run: setup -5.9 ps at SS in func on one chain input after the last ECO round (-58.1 ps before it), **not met**, hold +5.0 ps | flat-6, release-1 |
 | global-route overflow | 0 | partition 0; top 0 | part-grt-13, top-grt-7, top-grt-8 |
 | routing violations | 0 | partition 0; top 0 after its ECO rounds | part-eco-4, top-eco-3, release-1 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the adopted database and again on the one rebuilt from the committed flow; SIGNOFF PASS in the release run (27 checks, the lock compared by `signoff lock`) | part-signoff-10, part-signoff-11, release-1 |
@@ -160,8 +161,8 @@ Open (each with its figure in `signoff/pending` or the table above):
   view's 60 ps) and on -19.3 ps of setup from `scan_in[10]` to that input, both left by the hold round's route; flat
   timing reads the same input at -58.1 ps and `scan_in[12]` at -8.0 ps. The last ECO round (`top-eco-fix` in
   `make signoff`) repaired them: the top's sign-off then gives SIGNOFF OPEN with only the 'tool:' IR row and the
-  throughput goal open (setup +6.6 ps, hold +10.0 ps, no slew pin over). The own scripts on that top, flat timing
-  among them, had not ended when this was written, so the `flat_setup` row stands.
+  throughput goal open (setup +6.6 ps, hold +10.0 ps, no slew pin over). Flat timing then misses setup by 5.9 ps
+  from `scan_in[12]` into partition 5's first chain register (the `flat_setup` row).
 - Throughput at six partitions (1.9095 against 1.95).
 - The partition's sink spread, 44.2 ps against 35 ps at SS in the release run (47.8 ps on the adopted partition): the
   flops span 22.4 ps and the SRAM clock pins 23.1 ps among themselves, 19.6 ps early on the mean. Moving the leaf
