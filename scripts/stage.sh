@@ -5,7 +5,8 @@
 # nothing it reads has changed, so that a build stopped at the end of a session goes on from its last finished step.
 # A step is kept only when its key is the one recorded after it last ended. The key is the content (never the date)
 # of the committed files in SCOPE ('flow': the RTL, the design lists, the flow but its ECO scripts, and the view
-# read-back; 'eco': those and the ECO scripts; 'signoff': those and the sign-off configuration, bench and tests), the
+# read-back; 'eco': those and the ECO scripts; 'signoff': those and the sign-off configuration, bench and tests;
+# a partition step's 'flow' and 'eco' hold only the partition's own RTL, design list and flow), the
 # command line, the tools' versions, and the run marks
 # of the UPSTREAM steps, which change whenever an upstream step runs again. A kept step prints the tail of its
 # earlier output and ends with its earlier exit status. A step that was stopped before it ended, or a flow step that
@@ -27,6 +28,23 @@ case $scope in
   eco)     paths=(rtl designs flow ':!flow/checks.mk' scripts/check_views.tcl scripts/check_gds.py) ;;
   signoff) paths=(rtl designs flow ':!flow/checks.mk' scripts/check_views.tcl scripts/check_gds.py signoff tb tests model) ;;
   *) echo "stage $name: unknown scope $scope" >&2; exit 2 ;;
+esac
+
+# A partition step (named part-...) reads only the partition's RTL, its design file and flow, the common flow and the
+# two scripts that write its views for the top, so a change to the top's RTL or flow leaves the partition standing.
+case $name in
+  part-*)
+    part_rtl=$(python3 flow/common/design_files.py designs/hsr_part.json) || { echo "stage $name: no partition RTL list" >&2; exit 2; }
+    kept=()
+    for path in "${paths[@]}"; do
+      case $path in
+        rtl) kept+=($part_rtl rtl/macros) ;;
+        designs) kept+=(designs/hsr_part.json) ;;
+        flow) kept+=(flow/Makefile flow/common flow/hsr_part flow/hsr_top/part_views.sh flow/hsr_top/part_latency.py) ;;
+        *) kept+=("$path") ;;
+      esac
+    done
+    paths=("${kept[@]}") ;;
 esac
 
 files=$(git ls-files -z -- "${paths[@]}" | xargs -0 sha256sum) || { echo "stage $name: cannot list the committed files" >&2; exit 2; }
