@@ -150,7 +150,8 @@ The shader array must:
   carried it, with the request's token unchanged
 * present a mask only while it holds a credit, and spend one per mask, so that it never holds more than the 4 granted
   after reset
-* keep its side of the credit loop at 3 cycles or less where one mask per cycle on a port is needed
+* keep its side of the credit loop at 2 cycles or less, counted from the edge that launches a credit pulse to the edge
+  that captures the mask that spends it, where one mask per cycle on a port is needed
 
 A mask without a credit, or with a token that matches no waiting entry, is dropped and counted (``KILL_ERRORS``,
 ``TOKEN_ERRORS``). A partition whose entry never receives its mask stays busy until ``rst_n``.

@@ -259,8 +259,8 @@ The rasterizer must keep these rules on each port:
 * A tile arrives on one port only. Its blocks come in order and the tile-end block closes it.
 * A port interleaves the blocks of at most two open tiles.
 * A tile with no block but its tile-end block is legal. It takes a partition and yields only the tile-done request.
-* A port may start a tile whose address is still open on the other port (its tile-end block not yet sent there) only
-  while it has no other tile open. The new tile's first block waits for the other port's pass, and a port with a second
+* A port may start a tile whose address is still open on the other port (from the transfer of its first block to the
+  transfer of its tile-end block) only while it has no other tile open. The new tile's first block waits for the other port's pass, and a port with a second
   open tile would hold that tile's tile-end block behind the waiting block, so two ports doing this to each other would
   both wait for good.
 
@@ -296,7 +296,9 @@ Requests of one partition leave on its row's port in this order:
 
 The order of a tile's final requests among themselves is free. The resolver sends them in ascending block index, first
 pass then second pass, but a testbench must accept any order. Requests of different partitions interleave freely on a
-port, and the two ports keep no order between them. Which partition serves a tile, and therefore which shade port
+port, and the two ports keep no order between them, with one exception: no request of a new pass of a tile address
+leaves, on either port, before the earlier pass's tile-done request has been transferred. Final and tile-done requests
+carry no pass number, so this order is how a shader tells two passes of one address apart. Which partition serves a tile, and therefore which shade port
 carries its requests, is free as long as the partition is enabled in ``PART_ENABLE``.
 
 Kill masks and credits
@@ -312,7 +314,7 @@ Each kill port has its own credits:
 * The receiver sends one ``killN_credit`` pulse in every cycle in which it owes a credit, and never more than one.
 * Every mask that it takes makes it owe one more credit, because it holds no mask for more than a cycle.
 * The shader may present a mask (``killN_valid`` high for one cycle) only while it holds a credit, and spends one per
-  mask. It therefore never holds more than 4.
+  mask. It holds a credit from the cycle after its pulse. It therefore never holds more than 4.
 * A mask presented while the shader holds no credit is a protocol error. It is dropped, it earns no credit, and
   ``KILL_ERRORS`` counts it.
 * A mask whose partition field names a partition of the other row, or one that ``PARTITIONS`` leaves out, is taken
@@ -321,8 +323,11 @@ Each kill port has its own credits:
   for a mask, is dropped and counted in that partition's ``TOKEN_ERRORS``. The queue entry keeps waiting for a correct
   mask, so a shader that never sends one holds the partition busy until ``rst_n``.
 
-The credits cover the round trip of the wire across the GPU. Four credits sustain one mask per cycle on a port if the
-credit loop outside the unit is 3 cycles or less, and the workload needs far less (about one mask in eight blocks).
+The credits cover the round trip of the wire across the GPU. A mask presented in cycle m is taken at the edge that ends
+it and its credit pulse is in cycle m + 3, so the unit's part of the loop is 2 cycles. Four credits sustain one mask
+per cycle on a port if the loop outside the unit is 2 cycles or less, counted from the edge that launches a credit
+pulse to the edge that captures the mask that spends it. With 3 cycles outside, a port takes four masks in every five
+cycles. The workload needs far less (about one mask in eight blocks).
 
 Register ring
 -------------
@@ -409,11 +414,12 @@ effect.
      - ``TILES``
      - RO
      - 0
-     - tiles resolved, wrapping
+     - tiles resolved, wrapping, counted when the tile-done request leaves the partition (a core reset can drop the
+       request of a tile already counted)
 
 Settings (``PART_ENABLE`` and ``QUEUE_LIMIT``) cross to ``clk`` as held data behind a synchronized toggle, and the core
-keeps its own copy of each. A write reaches the core's copy within 5 ``clk`` cycles after the ring edge that writes the
-register. The counters are counted in ``clk`` and reach the ring as snapshots under a request and acknowledge handshake
+keeps its own copy of each. A write reaches the core's copy within 5 ``clk`` cycles after the ring edge at which the node takes
+the write's data flit. The counters are counted in ``clk`` and reach the ring as snapshots under a request and acknowledge handshake
 that repeats without pause, so a read returns a value at most 8 ring cycles old.
 
 Disabling a partition in ``PART_ENABLE`` does not stop the tile that it holds. If every partition is disabled, each
@@ -470,7 +476,8 @@ Resets at the ports
 
 The columns above hold from the second ``clk`` edge after ``rst_n`` is sampled low, because each port is closed by a
 reset register at its own edge of the die. The logic behind a port enters reset one cycle later, so no port is open
-while it is in reset. ``ring_out_valid`` falls one ring cycle after ``ring_rst_n`` is sampled low.
+while it is in reset. ``ring_out_valid`` falls one ring cycle after ``ring_rst_n`` is sampled low. A packet may enter
+``ring_in`` in the first ring cycle after ``ring_rst_n`` ends.
 
 ``rst_n`` must stay low for at least 16 ``clk`` cycles. A core reset drops every open tile, queue entry, block in flight
 and credit. The ring registers keep their values, and the core reloads its copies from them before ``rastN_ready``
@@ -521,9 +528,12 @@ Requests that meet on one address or resource
        the rest and then the tile-done request.
    * - A tile address that returns while its earlier pass still drains
      - The block may be taken into the port, with at most one more block behind it, and it then waits there, with
-       ready low, until the earlier pass's tile-done. The new pass then takes a free partition and starts from empty depth.
+       ready low, until the earlier pass's tile-done request has left on its shade port. The new pass then takes a free
+       partition and starts from empty depth.
    * - A block of a tile that the other port has open
-     - The block waits at its port until that pass has sent its tile-done.
+     - The block waits at its port until that pass's tile-done request has left on its shade port.
+   * - Blocks of one tile address waiting on both ports
+     - The one taken into its port first goes first (port 0 first if both were taken in the same cycle).
    * - New tiles on both ports in one cycle with one partition free
      - One port gets it and the other waits. Which port is free.
    * - A ring reset during the settings reload after ``rst_n``
@@ -608,7 +618,8 @@ The port budgets are given in the specification, in one table for every position
        partition is free
 
 The station sends a block only while it holds a credit for the partition's FIFO. The distributor starts with 8 credits
-for each partition after ``rst_n``, and a tile's map entry is freed by the partition's ``tile_done`` pulse.
+for each partition after ``rst_n``. A tile's map entry, and with it the partition, is freed once the partition's
+``tile_done`` has pulsed and the tile's tile-done request has been transferred on its shade port.
 
 Scan
 ----

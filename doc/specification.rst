@@ -162,7 +162,8 @@ The resolver starts when the tile-end block issues. Its reads go through the iss
 a commit to the block that it reads.
 
 * The first pass reads every written block in ascending block index and sends one final request with the lanes whose
-  pending bit is clear and whose depth is not far. Lanes with the pending bit set are withheld.
+  pending bit is clear and whose depth is not far. Lanes with the pending bit set are withheld. A final request
+  carries at least one lane, so a block with none to send gets none.
 * A commit issued before the first pass has read its block is seen by that read. A commit issued after the read
   leaves the block's pending bits set, so that the withheld lanes stay marked. No other record is kept.
 * The commit decides this against a per-block flag that the first pass sets when its read of the block reaches the
@@ -171,7 +172,8 @@ a commit to the block that it reads.
 * Once the queue is empty, no commit is in flight and the last first-pass read has left the read stage, the second
   pass reads every block with a pending bit, sends those lanes that are not at far with their committed tags, and
   clears the bits.
-* The tile-done request follows, ``TILES`` counts the tile, and ``tile_done`` pulses once the request has left.
+* The tile-done request follows. ``tile_done`` pulses and ``TILES`` counts the tile once the request has left the
+  partition.
 
 Kill-mask latency
 ~~~~~~~~~~~~~~~~~
@@ -265,7 +267,8 @@ and the model and the testbench accept either outcome:
   the kill mask returns relative to the opaque block's test.
 * The order of a tile's final requests among themselves. The resolver happens to send them by ascending block index,
   first pass before second.
-* The interleaving of requests of different partitions on one shade port, and any order between the two ports.
+* The interleaving of requests of different partitions on one shade port, and any order between the two ports, except
+  that no request of a new pass of a tile address leaves before the earlier pass's tile-done request.
 * Which partition serves a tile, and so which shade port carries it, among the enabled partitions.
 * Which port gets the last free partition when new tiles arrive on both ports in one cycle.
 * The order in which the shader returns kill masks. Commits follow allocation order, so the result does not depend

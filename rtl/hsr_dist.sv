@@ -12,6 +12,8 @@ module hsr_dist #(
   input  logic                  reload_done,
   input  logic [PARTITIONS-1:0] blk_credit,
   input  logic [PARTITIONS-1:0] tile_done,
+  input  logic [1:0]            done_left,  // by shade port, which is the row
+  input  logic [1:0][14:0]      done_tile,
   input  logic [PARTITIONS-1:0] part_ready,
   output logic [1:0][239:0]     bus_data,
   output logic [PARTITIONS-1:0] bus_valid,
@@ -106,9 +108,53 @@ module hsr_dist #(
     end
   end
 
+  // ARRIVAL ORDER ACROSS THE PORTS
+  // Each bit is set when port 1's block in the named slot was taken before port 0's, for the pairs
+  // head/head, head/skid, skid/head and skid/skid (port 0 first). A block taken in this cycle is younger
+  // than every stored one, and two taken together count port 0 first.
+  localparam logic [1:0] FROM_HEAD  = 2'd0;
+  localparam logic [1:0] FROM_SKID  = 2'd1;
+  localparam logic [1:0] FROM_INPUT = 2'd2;
+
+  logic [1:0][1:0] port1_first;  // [port 0 slot][port 1 slot], 0: head, 1: skid
+  logic [1:0][1:0] head_source;  // [port]
+  logic [1:0][1:0] skid_source;
+  logic [1:0][1:0] port1_first_next;
+
+  function automatic logic ordered(input logic [1:0][1:0] stored, input logic [1:0] source0,
+                                   input logic [1:0] source1);
+    if (source0 == FROM_INPUT) begin
+      return source1 != FROM_INPUT;
+    end
+    if (source1 == FROM_INPUT) begin
+      return 1'b0;
+    end
+    return stored[source0[0]][source1[0]];
+  endfunction
+
+  for (genvar port = 0; port < 2; port++) begin : gen_source
+    assign head_source[port] = ~head_load[port] ? FROM_HEAD : skid_valid[port] ? FROM_SKID : FROM_INPUT;
+    assign skid_source[port] = skid_load[port] ? FROM_INPUT : FROM_SKID;
+  end
+
+  assign port1_first_next[0][0] = ordered(port1_first, head_source[0], head_source[1]);
+  assign port1_first_next[0][1] = ordered(port1_first, head_source[0], skid_source[1]);
+  assign port1_first_next[1][0] = ordered(port1_first, skid_source[0], head_source[1]);
+  assign port1_first_next[1][1] = ordered(port1_first, skid_source[0], skid_source[1]);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port1_first <= '0;
+    end else begin
+      port1_first <= port1_first_next;
+    end
+  end
+
   // TILE MAP
   logic [PARTITIONS-1:0]       entry_open;
   logic [PARTITIONS-1:0]       entry_ended;
+  logic [PARTITIONS-1:0]       entry_finished;  // the partition's tile_done has pulsed
+  logic [PARTITIONS-1:0]       entry_left;      // the tile-done request has left on its shade port
   logic [PARTITIONS-1:0]       entry_port;
   logic [PARTITIONS-1:0][14:0] entry_tile;
   logic [PARTITIONS-1:0][3:0]  credit_count;
@@ -150,9 +196,10 @@ module hsr_dist #(
     assign target[port] = {PARTITIONS{go[port]}} & (match[port] | candidate[port] & {PARTITIONS{allocate[port]}});
   end
 
-  // Port 1 waits when both heads open the same tile in one cycle, so one tile never takes two entries.
-  assign allocate[0] = ~hit[0] & candidate_ready[0];
-  assign allocate[1] = ~hit[1] & candidate_ready[1] & ~(head_valid[0] & same_tile);
+  // Two heads of one tile that no entry holds go in the order in which their ports took them, so one tile
+  // never takes two entries and neither port waits for a pass that came after its block.
+  assign allocate[0] = ~hit[0] & candidate_ready[0] & ~(head_valid[1] & same_tile & port1_first[0][0]);
+  assign allocate[1] = ~hit[1] & candidate_ready[1] & ~(head_valid[0] & same_tile & ~port1_first[0][0]);
   assign go = head_valid & (hit_ready | allocate);
 
   // STEERING
@@ -236,13 +283,35 @@ module hsr_dist #(
     assign entry_port[entry] = port_q;
   end
 
+  // An entry holds its tile address until the partition's tile_done has pulsed and the tile-done request
+  // has left on its shade port, whichever comes last. The request passes the row chain after the pulse, and
+  // a new pass of the address must not send a request ahead of it on either port.
+  logic [PARTITIONS-1:0] leaving;
+  logic [PARTITIONS-1:0] finished;
+  logic [PARTITIONS-1:0] left;
+  logic [PARTITIONS-1:0] release_entry;
+
+  for (genvar entry = 0; entry < PARTITIONS; entry++) begin : gen_release
+    localparam int ROW = UPPER_ROW[entry] ? 1 : 0;
+
+    assign leaving[entry] = done_left[ROW] & entry_open[entry] & (entry_tile[entry] == done_tile[ROW]);
+  end
+
+  assign finished = entry_finished | tile_done;
+  assign left = entry_left | leaving;
+  assign release_entry = finished & left;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_open <= '0;
       entry_ended <= '0;
+      entry_finished <= '0;
+      entry_left <= '0;
     end else begin
-      entry_open <= claim | (entry_open & ~tile_done);
-      entry_ended <= close | (entry_ended & ~claim & ~tile_done);
+      entry_open <= claim | (entry_open & ~release_entry);
+      entry_ended <= close | (entry_ended & ~claim & ~release_entry);
+      entry_finished <= finished & ~release_entry;
+      entry_left <= left & ~release_entry;
     end
   end
 

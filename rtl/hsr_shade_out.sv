@@ -8,7 +8,9 @@ module hsr_shade_out (
   output logic [1:0]        chain_ready,
   output logic [1:0]        shd_valid,
   output logic [1:0][159:0] shd_data,
-  input  logic [1:0]        shd_ready
+  input  logic [1:0]        shd_ready,
+  output logic [1:0]        done_left,   // a tile-done request left on the port
+  output logic [1:0][14:0]  done_tile
 );
 
   // RESET PIPELINE
@@ -31,6 +33,7 @@ module hsr_shade_out (
     logic [DEPTH-1:0] read_select;   // one-hot, oldest entry
     logic [DEPTH-1:0] show_select;
     logic [159:0]     shown_data [DEPTH];
+    logic [16:0]      stored_fields [DEPTH];  // tile address and kind
     logic [1:0]       count;
     logic [1:0]       count_next;
     logic             ready_seen;    // shdN_ready of the last cycle
@@ -65,6 +68,8 @@ module hsr_shade_out (
         stored <= chain_data[row];
       end
 
+      assign stored_fields[index] = {stored[23:9], stored[1:0]};
+
       if (index == 0) begin : gen_first
         assign shown_data[index] = stored & {160{show_select[index]}};
       end else begin : gen_rest
@@ -93,6 +98,30 @@ module hsr_shade_out (
       end
     end
 
+    // TILE-DONE TRANSFERS
+    // The entry that left stays at the read select for the cycle in which the transfer is seen.
+    logic [16:0] left_fields;
+    logic        left_done;
+    logic [14:0] left_tile;
+
+    always_comb begin
+      left_fields = '0;
+      for (int index = 0; index < DEPTH; index++) begin
+        left_fields |= stored_fields[index] & {17{read_select[index]}};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        left_done <= 1'b0;
+      end else begin
+        left_done <= sent && left_fields[1:0] == 2'd2;
+      end
+      left_tile <= left_fields[16:2];
+    end
+
+    assign done_left[row] = left_done;
+    assign done_tile[row] = left_tile;
     assign chain_ready[row] = ready;
     assign shd_valid[row] = valid;
     assign shd_data[row] = shown_data[DEPTH - 1];

@@ -88,6 +88,8 @@ module hsr_top #(
   logic [SLOTS-1:0]       req_ready;
   logic [PARTITIONS:0]    ring_valid;
   logic [15:0]            ring_data [PARTITIONS+1];
+  logic [1:0]             done_left;
+  logic [1:0][14:0]       done_tile;
 
   // DISTRIBUTOR
   hsr_dist #(
@@ -103,6 +105,8 @@ module hsr_top #(
     .reload_done (reload_done),
     .blk_credit  (status_credit[PARTITIONS-1:0]),
     .tile_done   (status_done[PARTITIONS-1:0]),
+    .done_left   (done_left),
+    .done_tile   (done_tile),
     .part_ready  (status_ready[PARTITIONS-1:0]),
     .bus_data    (bus_data),
     .bus_valid   (bus_valid[PARTITIONS-1:0]),
@@ -177,7 +181,9 @@ module hsr_top #(
     .chain_ready ({chain_ready[1][COLUMNS], chain_ready[0][COLUMNS]}),
     .shd_valid   ({shd1_valid, shd0_valid}),
     .shd_data    (shd_data),
-    .shd_ready   ({shd1_ready, shd0_ready})
+    .shd_ready   ({shd1_ready, shd0_ready}),
+    .done_left   (done_left),
+    .done_tile   (done_tile)
   );
 
   assign shd0_data = shd_data[0];
