@@ -6,9 +6,8 @@
 # A step is kept only when its key is the one recorded after it last ended. The key is the content (never the date)
 # of the committed files in SCOPE ('flow': the RTL, the design lists, the flow but its ECO scripts, and the view
 # read-back; 'eco': those and the ECO scripts; 'signoff': those and the sign-off configuration, bench and tests;
-# a partition step's 'flow' and 'eco' hold only the partition's own RTL, design list and flow), the
-# command line, the tools' versions, and the run marks
-# of the UPSTREAM steps, which change whenever an upstream step runs again. A kept step prints the tail of its
+# a partition step's 'flow' and 'eco' hold only the partition's own RTL, design list and flow, and a top step's
+# leave out its bench), the command line, the tools' versions, and the run marks of the UPSTREAM steps, which change whenever an upstream step runs again. A kept step prints the tail of its
 # earlier output and ends with its earlier exit status. A step that was stopped before it ended, or a flow step that
 # failed, left no record and runs again from its start. Records are in HSR_STAGE_DIR (build/stages).
 set -uo pipefail
@@ -47,7 +46,17 @@ case $name in
     paths=("${kept[@]}") ;;
 esac
 
+# The top's flow reads its design list but not its bench, so a flow or ECO step keys on the list without the bench.
+case $scope:$name in
+  flow:part-*|eco:part-*|signoff:*) ;;
+  *)
+    paths=("${paths[@]/#designs/designs/hsr_part.json}")
+    bench_free=$(python3 -c 'import hashlib, json, sys; design = json.load(open(sys.argv[1])); design.pop("bench"); print(hashlib.sha256(json.dumps(design, sort_keys=True).encode()).hexdigest(), sys.argv[1], "without its bench")' designs/hsr_top.json) \
+      || { echo "stage $name: cannot read designs/hsr_top.json" >&2; exit 2; } ;;
+esac
+
 files=$(git ls-files -z -- "${paths[@]}" | xargs -0 sha256sum) || { echo "stage $name: cannot list the committed files" >&2; exit 2; }
+files+=${bench_free:+$'\n'$bench_free}
 [ -n "$files" ] || { echo "stage $name: no committed file in scope $scope" >&2; exit 2; }
 tools=$( { openroad -version; yosys -V; klayout -v; signoff --version; } 2>&1 ) || { echo "stage $name: a tool is missing" >&2; exit 2; }
 marks=""
