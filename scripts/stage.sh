@@ -7,8 +7,9 @@
 # of the committed files in SCOPE ('flow': the RTL, the design lists, the flow but its ECO scripts, and the view
 # read-back; 'eco': those and the ECO scripts; 'signoff': those and the sign-off configuration, bench and tests;
 # a partition step's 'flow' and 'eco' hold only the partition's own RTL, design list and flow, and a top step's
-# leave out its bench), the command line, the tools' versions, and the run marks of the UPSTREAM steps, which change whenever an upstream step runs again. A kept step prints the tail of its
-# earlier output and ends with its earlier exit status. A step that was stopped before it ended, or a flow step that
+# leave out its bench), the command line, the tools' versions, and the run marks of the UPSTREAM steps, which change
+# whenever an upstream step runs again. A kept step prints the tail of its earlier output and ends with its earlier
+# exit status. A step that was stopped before it ended, or a flow step that
 # failed, left no record and runs again from its start. Records are in HSR_STAGE_DIR (build/stages).
 set -uo pipefail
 
