@@ -15,11 +15,12 @@ include flow/checks.mk
 
 .PHONY: ci ci-flow ci-part-checks ci-part-early ci-top-early flow-part part-checks flow-top \
         early-hsr_part early-hsr_top function kill-latency model-test vectors vectors-check model flow-ci early own-checks \
-        signoff build-hsr_part build-hsr_top views clean help
+        signoff build-hsr_part build-hsr_top views clean help throughput
 
 help:
 	@echo "make ci         the CI test: function checks, model self-test, hsr_part to global placement, early checks"
 	@echo "make model      the Murphi protocol models (outside CI)"
+	@echo "make throughput the workload run's blocks per cycle over seeds 1 to 8 (outside CI)"
 	@echo "make signoff    every level to GDS, then the sign-off command and the own scripts"
 	@echo "make views      hand-off views of both levels"
 
@@ -57,6 +58,10 @@ function: ci-function-hsr_part ci-function-hsr_top
 # reach, so it binds into its own build of the bench.
 kill-latency:
 	$(PYTHON) tb/kill_latency.py --out $(OUT)/kill_latency | tail -15
+
+# The workload run's figure on vectors of seeds 1 to 8, at the PARTITIONS that hsr_top sets. It runs outside CI.
+throughput:
+	$(PYTHON) tb/throughput.py --out $(OUT)/throughput
 
 # MODEL
 model-test:

@@ -252,8 +252,8 @@ def traffic(run, port, blocks, size=(384, 640), segment=0, reuse=0.05, mode="two
 
 
 # RUNS
-def run_workload(folder):
-    run = Run("workload", 1)
+def run_workload(folder, seed=1):
+    run = Run("workload", seed)
     for port in range(2):
         traffic(run, port, 22500)
     run.write(folder)
@@ -508,10 +508,14 @@ RUNS = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--workload-seed", type=int, help="write only the workload run, drawn from this seed")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     args = parser.parse_args()
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
+    if args.workload_seed is not None:
+        run_workload(folder, args.workload_seed)
+        return
     for name in args.runs:
         RUNS[name](folder)
 
