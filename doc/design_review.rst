@@ -24,7 +24,8 @@ has not run yet is marked so.
        to 1.93.
      - None in the pipeline, because the 1R1W depth arrays give one read per cycle. The two-per-cycle rate is
        specified for ports that alternate between two open tiles.
-     - ``test=workload`` (goal 1.95, 1.913 at six partitions), ``test=single_tile`` (1.927, no goal)
+     - ``test=workload`` (goal 1.95, 1.896 at six partitions over seeds 1 to 8), ``test=single_tile`` (1.922, no
+       goal)
    * - DR2
      - serious
      - A partition takes a new tile. A first block writes four lanes of a block and sets its written bit. A later
@@ -115,9 +116,9 @@ has not run yet is marked so.
      - minor
      - About six partitions are busy at two blocks per cycle, so six leave no spare and cannot reach 1.95.
      - Occupancy corrected, throughput measured at the count that ``PARTITIONS`` takes, shortfall recorded.
-       With ``PARTITIONS`` at 6, chosen for the cell count, the unit gives 1.913. The goal needs at least seven
-       partitions.
-     - ``test=workload``
+       With ``PARTITIONS`` at 6, chosen for the cell count, the unit gives 1.896 (seeds 1 to 8). The goal needs at
+       least seven partitions.
+     - ``test=workload``, ``make throughput``
    * - R1
      - serious
      - Two alpha-tested blocks of one draw carry tag T and pass in one lane. The first is killed, and its commit,

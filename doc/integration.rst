@@ -135,14 +135,14 @@ The rasterizer on each ``rastN`` port must:
 * keep valid and data unchanged from the cycle in which valid rises until the transfer
 * send a tile on one port only, its blocks in order, closed by its tile-end block
 * interleave the blocks of at most two open tiles on a port
-* start a tile whose address is still open on the other port (its tile-end block not yet sent there) only while it
-  has no other tile open, because the two ports can otherwise wait on each other for ever
+* start a tile whose address is still open on the other port (from the transfer of its first block to the transfer of
+  its tile-end block) only while it has no other tile open, because the two ports can otherwise wait on each other for ever
 
 The rate of two blocks per cycle is specified only for ports that alternate block by block between two open tiles. A
-port that sends one tile at a time gets no promised rate. With six partitions, as built, the unit reaches 1.9095 blocks
-per cycle on that traffic against a goal of 1.95 (the bench's workload run), because the ports wait for a free
-partition. At least seven
-partitions are needed for the goal (:doc:`specification`, Traffic and throughput).
+port that sends one tile at a time gets no promised rate. With six partitions, as built, the unit reaches 1.896 blocks
+per cycle on that traffic against a goal of 1.95 (the workload run over seeds 1 to 8, 1.857 to 1.951), because the
+ports wait for a free partition. At least seven partitions are needed for the goal (:doc:`specification`, Traffic and
+throughput).
 
 The shader array must:
 
@@ -153,6 +153,9 @@ The shader array must:
 * keep its side of the credit loop at 2 cycles or less, counted from the edge that launches a credit pulse to the edge
   that captures the mask that spends it, where one mask per cycle on a port is needed
 
+Final and tile-done requests carry no pass number. The shader can rely on order instead, because no request of a new
+pass of a tile address leaves on either port before the earlier pass's tile-done request has been transferred.
+
 A mask without a credit, or with a token that matches no waiting entry, is dropped and counted (``KILL_ERRORS``,
 ``TOKEN_ERRORS``). A partition whose entry never receives its mask stays busy until ``rst_n``.
 
@@ -161,7 +164,8 @@ Listed misses
 
 Each miss stands in ``signoff/pending`` with its cause. Those that reach the chip are:
 
-* Throughput: 1.9095 blocks per cycle at six partitions against 1.95. Seven partitions are needed for the goal.
+* Throughput: 1.896 blocks per cycle at six partitions against 1.95 (seeds 1 to 8, 1.857 to 1.951). Seven
+  partitions are needed for the goal.
 * Clock spread: the partition's sinks span 47.8 ps at SS against 35 ps (44.2 ps in the release run). The six
   partition pins spread 8.0 ps against 5 ps in the adopted build and 1.5 ps in the release run, where skew across
   the levels is 86.3 ps against 100 ps (99.6 ps in the adopted build).

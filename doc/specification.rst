@@ -55,25 +55,41 @@ therefore takes 1 / (1 + f) blocks per cycle, where f is the share of blocks who
 arrives. At one block in eight punch-through f is at most 0.125, which gives 0.89 to 0.96 blocks per cycle.
 
 The unit sustains two blocks per cycle only when each rasterizer port alternates block by block between two open
-tiles, so that no partition is offered more than half a block per cycle. We state the rate for that traffic, with
-the shade ports ready, one block in eight punch-through and kill masks returned 128 to 384 cycles after their
-requests. The goal is 1.95 blocks per cycle over the steady window of the testbench's workload run.
+tiles, so that no partition is offered more than half a block per cycle. The goal is 1.95 blocks per cycle over the
+steady window of the testbench's workload run, which is defined as follows:
+
+* Each port sends at least 22,500 blocks, alternating block by block between two open tiles with valid high in every
+  cycle. A tile has 384 to 640 blocks, drawn evenly, plus its tile-end block. Its 15-bit address is drawn from the
+  port's own half of the address space, and one tile in twenty reuses one of the port's last six addresses (never the
+  port's previous tile).
+* One block in eight is punch-through. Each kill mask returns 128 to 384 cycles after its request, drawn evenly, as
+  credits allow. The shade ports are ready in every cycle.
+* The window starts at the first cycle in which both ports have each taken 2,000 blocks and ends at the cycle in which
+  either port takes its last tile-end block. Every transfer on both rasterizer ports in the window counts, tile-end
+  blocks included, and the figure is that count over the window's length in cycles.
+
+The run's vectors come from ``model/gen_vectors.py``, whose seed draws the traffic. The bench's own workload run uses
+seed 1, and ``make throughput`` runs seeds 1 to 8.
 
 With ``PARTITIONS`` at 6 the unit falls short of that goal.
 
-===================================================  =============  ======
-run of the testbench                                 blocks/cycle   goal
-===================================================  =============  ======
-workload, both ports alternating two open tiles      1.913          1.95
-single tile, one tile at a time on each port         1.927          none
-===================================================  =============  ======
+===================================================  ====================================  ======
+run of the testbench                                 blocks/cycle                          goal
+===================================================  ====================================  ======
+workload, both ports alternating two open tiles      1.896 (seeds 1 to 8: 1.857 to 1.951)  1.95
+single tile, one tile at a time on each port         1.922                                 none
+===================================================  ====================================  ======
 
-The cause is partition occupancy. Probe counters, run on the same RTL with an earlier version of the testbench,
-show that a tile holds its partition for about 1,384 cycles: 1,044 while it arrives, 312 from its tile-end block to
+The figures are from the RTL of commit ``dbb8908`` (``make throughput`` and the bench's ``single_tile`` run). The
+spread over the seeds comes from the traffic alone, because the tile sizes and the reused addresses decide how many
+partitions are busy at once. The bench's own workload run (seed 1) gives 1.903.
+
+The cause is partition occupancy. Probe counters, run on an earlier RTL (before the issue register) with an earlier
+version of the testbench, show that a tile holds its partition for about 1,384 cycles: 1,044 while it arrives, 312 from its tile-end block to
 its last commit, waiting for kill masks, and 27 from the last commit to ``tile_done``. Tiles average 513 blocks with
 their tile-end block, so at two blocks per cycle a new tile starts every 256 cycles and about 5.4 partitions are busy
 on average. Four of them hold the tiles that are arriving, which leaves too little room for the drain, and the ports
-wait for a free partition for about 11% of the steady window. The same RTL gave 1.976 blocks per cycle with seven
+wait for a free partition for about 11% of the steady window. That RTL gave 1.976 blocks per cycle on seed 1 with seven
 partitions and 1.995 with eight, so the goal needs at least seven (finding DR15 of :doc:`design_review`). We keep
 six because of the cell count (see Sizes), and record the shortfall.
 
