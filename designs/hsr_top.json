@@ -65,7 +65,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=pass_order",
+      "+test=port_order"
     ]
   },
   "spec": "doc/specification.rst",

@@ -740,8 +740,11 @@ Verification
 The Python reference model (``model/``) and the self-checking testbench ``tb/hsr_tb.sv`` follow this document and the
 interface note. The testbench drives ``hsr_top``, tests each partition where it stands, and reads its vectors from
 ``tests/cases``, which ``model/gen_vectors.py`` writes. Every run checks every request against the model, the credits
-on both kill ports and the counters at the end. It has nine runs, which take 22 to 24 s of simulation together in
-Verilator (``signoff run signoff/hsr_top.toml --only bench``, and the same on ``hsr_part``).
+on both kill ports and the counters at the end. It also checks that the passes of one tile address send their requests
+one pass after another, in the order in which their ports took their first blocks. The bench has eleven runs. The nine
+that both levels run take 22 to 24 s of simulation together in Verilator (``signoff run signoff/hsr_top.toml --only
+bench``, and the same on ``hsr_part``), and ``test=pass_order`` and ``test=port_order``, which run on ``hsr_top``
+alone, add less than a second.
 
 ======================  ===========================================================================  ==================
 run                     stimulus                                                                     covers
@@ -781,6 +784,14 @@ run                     stimulus                                                
 ``test=ring``           reads and writes of every register, unknown nodes, registers and ops,        ring, counters,
                         token and slot errors, every partition disabled and enabled again,           queue limit
                         ``QUEUE_LIMIT`` lowered below the entries held
+``test=pass_order``     a tile address that returns while its earlier pass drains in partition 0     order of the
+                        behind ``shd0`` held low, with the new pass steered by ``PART_ENABLE`` to    passes of a tile
+                        the lower row's partition nearest ``shd0`` (4 at six partitions), to         at the shade
+                        partition 1 from ``rast0`` and from ``rast1``, and to partition 1 from       ports
+                        ``rast1`` while the earlier pass is still open
+``test=port_order``     ``rast1`` takes a block of a tile that ``rast0`` has open, and ``rast0``     order of one tile
+                        sends that tile twelve times back to back. The pass of ``rast1`` must have   address on both
+                        sent its tile-done before the third pass of ``rast0`` sends a request.       ports
 ======================  ===========================================================================  ==================
 
 Sign-off's coverage and mutant checks give these results over all nine runs, on each level

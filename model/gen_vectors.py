@@ -30,6 +30,7 @@ class Pass:
         self.first = self.last = None
         self.result = None
         self.settled_end = False
+        self.end_gap = 0      # idle cycles before the tile-end block
 
 
 class Run:
@@ -108,7 +109,8 @@ class Run:
                     data = model.pack_block(tile_pass.tile, self.rng.randint(0, 127), self.rng.randint(0, 255),
                                             [self.rng.randint(0, model.FAR) for _ in range(8)],
                                             self.rng.randint(0, 0xFFFF), model.TILE_END)
-                    kill = low = high = latency = gap = 0
+                    kill = low = high = latency = 0
+                    gap = tile_pass.end_gap
                     settled = int(tile_pass.settled_end)
                 else:
                     block, kill, latency, gap = tile_pass.blocks[position]
@@ -412,6 +414,49 @@ def run_ring_reset(folder):
     run.write(folder)
 
 
+def opaque_blocks(tile_pass, indices, depth, tag):
+    for offset, index in enumerate(indices):
+        block = {"index": index, "tile": tile_pass.tile, "coverage": 0xFF, "depths": [depth] * 8,
+                 "tag": (tag + offset) & 0xFFFF, "kind": model.OPAQUE}
+        tile_pass.blocks.append((block, 0, 0, 0))
+    return tile_pass
+
+
+def run_pass_order(folder):
+    """A tile address that returns while its earlier pass drains behind a held shade port."""
+    run = Run("pass_order", 10)
+    # tile, port of the new pass, new pass taken while the earlier one is open
+    cases = [(0x2CB9, 0, False), (0x0F30, 0, False), (0x1A47, 1, False), (0x3D05, 1, True)]
+    for number, (tile, port, while_open) in enumerate(cases):
+        earlier = opaque_blocks(run.new_pass(tile, 0, 2 * number + 1), range(10, 17), 500, 0x1060 + number * 0x100)
+        if while_open:
+            earlier.end_gap = 200
+        later = opaque_blocks(run.new_pass(tile, port, 2 * number + 2), range(20, 23), 400, 0x2060 + number * 0x100)
+        punch = {"index": 23, "tile": tile, "coverage": 0xFF, "depths": [300] * 8, "tag": 0x2063 + number * 0x100,
+                 "kind": model.ALPHA}
+        later.blocks.append((punch, 0x0F, 20, 0))
+        run.one_at_a_time(0, [earlier])
+        run.one_at_a_time(port, [later])
+    run.write(folder)
+
+
+def run_port_order(folder):
+    """Port 1 takes a block of a tile that port 0 has open, and port 0 then sends the tile again and again."""
+    run = Run("port_order", 11)
+    tile = 0x1375
+    passes = [opaque_blocks(run.new_pass(tile, 0, 1), [2 * number, 2 * number + 1], 500, 0x1000 + number * 0x10)
+              for number in range(12)]
+    other = opaque_blocks(run.new_pass(tile, 1, 1), [5, 6], 400, 0x5005)
+    # one idle cycle, so that the port takes the block while the first pass is still open
+    block, kill, latency, _ = other.blocks[0]
+    other.blocks[0] = (block, kill, latency, 1)
+    punch = {"index": 7, "tile": tile, "coverage": 0xFF, "depths": [300] * 8, "tag": 0x5007, "kind": model.ALPHA}
+    other.blocks.append((punch, 0x0F, 10, 0))
+    run.one_at_a_time(0, passes)
+    run.one_at_a_time(1, [other])
+    run.write(folder)
+
+
 def ring_script(partitions):
     """Ring packets with the data that each returns, for one value of PARTITIONS."""
     ring = model.Ring(partitions)
@@ -502,6 +547,8 @@ RUNS = {
     "core_reset": run_core_reset,
     "ring_reset": run_ring_reset,
     "ring": run_ring,
+    "pass_order": run_pass_order,
+    "port_order": run_port_order,
 }
 
 

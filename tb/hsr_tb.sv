@@ -183,8 +183,12 @@ module hsr_tb;
   bit          pass_opened_disabled [PASS_WORDS];
   longint      pass_last_kill [PASS_WORDS];
   bit          pass_clean_end [PASS_WORDS];   // every commit was done before the tile end was taken
-  int          tile_pass [32768];
-  int          tile_next [32768];
+  int          pass_after [PASS_WORDS];       // next pass of the same tile, taken later
+  longint      pass_taken [PASS_WORDS];       // cycle in which its port took the first block
+  longint      pass_first_request [PASS_WORDS];
+  longint      pass_done_cycle [PASS_WORDS];
+  bit          pass_out_of_turn [PASS_WORDS];
+  int          tile_pass [32768];             // first pass of the tile's current list
   logic [7:0]  lanes_sent [EXPECT_WORDS];
   logic [1:0]  finals_of_block [EXPECT_WORDS];
   int          tiles_done = 0;
@@ -227,6 +231,7 @@ module hsr_tb;
   int          tail_injected [PARTITIONS];
   int          checked_blocks = 0;           // blocks held to one final request
   int          stall_left [2];
+  bit          shade_held [2];
   int          blocks_while_disabled [2];
   logic [7:0]  held_for_reset = 8'h00;     // partitions whose masks wait for the next reset edge
 
@@ -244,19 +249,88 @@ module hsr_tb;
   longint      window_end_blocks = 0;
 
   // REQUEST CHECKS
-  // The pass that a request belongs to. A new pass of a tile may be taken at the port while the earlier one
-  // drains, and the two can answer on different shade ports, so the port decides between them.
-  function automatic int find_pass(logic [14:0] tile, int port, string what);
-    int number = tile_pass[tile];
-    int waiting = tile_next[tile];
-    if (number >= 0 && (pass_state[number] == OPEN || pass_state[number] == ENDED)) begin
-      if (waiting >= 0 && pass_port[number] >= 0 && pass_port[number] != port)
-        return waiting;
-      return number;
-    end
-    fail($sformatf("%s request for tile %h on port %0d, which has no open pass", what, tile, port));
-    return -1;
+  function automatic bit in_flight(int number);
+    return pass_state[number] == OPEN || pass_state[number] == ENDED;
   endfunction
+
+  function automatic bit punch_fits(int number, logic [159:0] data);
+    logic [319:0] record;
+    for (int index = pass_punch[number]; index < int'(passes[number][55:40]); index++) begin
+      record = record_at(pass_port_of(number), index);
+      if (int'(record[279:264]) == number && (record[239:238] == 2'd1 || record[239:238] == 2'd2)
+          && record[6:0] == data[8:2] && record[237:222] == data[47:32] && (data[31:24] & ~record[263:256]) == 0
+          && (record[255:248] & ~data[31:24]) == 0)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit final_fits(int number, logic [159:0] data);
+    int           word = number * 128 + int'(data[8:2]);
+    logic [287:0] expect_row = expected[word];
+    logic [15:0]  tag;
+    if (pass_state[number] != ENDED || data[31:24] == 0)
+      return 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!data[24 + lane])
+        continue;
+      tag = data[32 + 16 * lane +: 16];
+      if (!expect_row[lane] || lanes_sent[word][lane])
+        return 1'b0;
+      if (tag != expect_row[16 + 16 * lane +: 16]
+          && !(expect_row[8 + lane] && tag == expect_row[144 + 16 * lane +: 16]))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit request_fits(int number, int port, logic [159:0] data);
+    if (pass_port[number] >= 0 && pass_port[number] != port)
+      return 1'b0;
+    case (data[1:0])
+      2'd0: return final_fits(number, data);
+      2'd1: return punch_fits(number, data);
+      default: return pass_state[number] == ENDED && pass_unreturned[number] == 0
+                      && pass_sent[number] == int'(passes[number][79:56]);
+    endcase
+  endfunction
+
+  // The pass that a request belongs to. Passes of one tile are listed in the order in which their ports took
+  // them, and a request goes to the first one that it fits. A pass that leaves out of turn is then still
+  // checked against its own blocks, and a request that fits none is checked against the first.
+  function automatic int find_pass(logic [14:0] tile, int port, logic [159:0] data, string what);
+    int first = -1;
+    for (int number = tile_pass[tile]; number >= 0; number = pass_after[number])
+      if (in_flight(number)) begin
+        if (request_fits(number, port, data))
+          return number;
+        if (first < 0)
+          first = number;
+      end
+    if (first < 0)
+      fail($sformatf("%s request for tile %h on port %0d, which has no open pass", what, tile, port));
+    return first;
+  endfunction
+
+  function automatic string pass_name(int number);
+    return $sformatf("the pass taken on rast%0d in cycle %0d", pass_port_of(number), pass_taken[number]);
+  endfunction
+
+  // A pass sends nothing until every pass of its tile that was taken in an earlier cycle has sent its
+  // tile-done. That covers a tile address that returns while its earlier pass drains, and blocks of one tile
+  // waiting on both ports, which go in the order in which their ports took them.
+  task automatic check_turn(int port, int number, logic [159:0] data, string what);
+    logic [14:0] tile = data[23:9];
+    string       request = data[1:0] == 2'd2 ? "tile-done request"
+                           : $sformatf("%s request for block %0d", what, data[8:2]);
+    for (int other = tile_pass[tile]; other >= 0; other = pass_after[other])
+      if (other != number && in_flight(other) && pass_taken[other] < pass_taken[number]
+          && !pass_out_of_turn[number]) begin
+        pass_out_of_turn[number] = 1'b1;
+        fail($sformatf("tile %h: %s of %s left on shd%0d before the tile-done of %s", tile, request,
+                       pass_name(number), port, pass_name(other)));
+      end
+  endtask
 
   task automatic schedule_kill(int port, int number, logic [15:0] token, logic [7:0] kill, logic [7:0] lanes,
                                int latency);
@@ -420,23 +494,25 @@ module hsr_tb;
       end
     end
     pass_state[number] = DONE;
-    if (tile_next[tile] >= 0) begin
-      tile_pass[tile] = tile_next[tile];
-      tile_next[tile] = -1;
-    end
+    pass_done_cycle[number] = cycle;
     tiles_done++;
     tiles_done_since_ring_reset++;
   endtask
 
   task automatic take_request(int port, logic [159:0] data);
-    int number;
+    int    number;
+    string what;
     if (data[1:0] == 2'd3) begin
       fail($sformatf("request of kind 3 on shade port %0d", port));
       return;
     end
-    number = find_pass(data[23:9], port, data[1:0] == 2'd0 ? "final" : data[1:0] == 2'd1 ? "punch-through" : "tile-done");
+    what = data[1:0] == 2'd0 ? "final" : data[1:0] == 2'd1 ? "punch-through" : "tile-done";
+    number = find_pass(data[23:9], port, data, what);
     if (number < 0)
       return;
+    if (pass_first_request[number] < 0)
+      pass_first_request[number] = cycle;
+    check_turn(port, number, data, what);
     if (pass_port[number] < 0)
       pass_port[number] = port;
     else if (pass_port[number] != port)
@@ -451,17 +527,21 @@ module hsr_tb;
   // RASTERIZER
   task automatic open_pass(int port, int number);
     logic [14:0] tile = passes[number][14:0];
-    int          earlier = tile_pass[tile];
-    if (earlier >= 0 && pass_state[earlier] == OPEN && pass_port_of(earlier) == port)
-      fail($sformatf("tile %h opened twice on port %0d", tile, port));
-    // The port may take the first block of the new pass into its input register, where it waits.
-    if (earlier >= 0 && (pass_state[earlier] == OPEN || pass_state[earlier] == ENDED)) begin
-      if (tile_next[tile] >= 0)
-        fail($sformatf("tile %h taken for a third pass while two are open", tile));
-      tile_next[tile] = number;
-    end else begin
-      tile_pass[tile] = number;
+    int          last = -1;
+    bit          open = 1'b0;
+    for (int earlier = tile_pass[tile]; earlier >= 0; earlier = pass_after[earlier]) begin
+      if (pass_state[earlier] == OPEN && pass_port_of(earlier) == port)
+        fail($sformatf("tile %h opened twice on port %0d", tile, port));
+      open |= in_flight(earlier);
+      last = earlier;
     end
+    // The port may take the first block of the new pass into its input register, where it waits.
+    if (open)
+      pass_after[last] = number;
+    else
+      tile_pass[tile] = number;
+    pass_after[number] = -1;
+    pass_taken[number] = cycle;
     pass_state[number] = OPEN;
     pass_allowed[number] = (cycle - enable_changed < 64) ? (core_enable | previous_enable) : core_enable;
     // A tile taken while every partition is disabled waits at the port for any one to be enabled again.
@@ -519,8 +599,6 @@ module hsr_tb;
           dropped_after_end++;
         pass_state[number] = DROPPED;
       end
-    for (int tile = 0; tile < 32768; tile++)
-      tile_next[tile] = -1;
     for (int port = 0; port < 2; port++) begin
       for (int slot = 0; slot < KILL_SLOTS; slot++)
         kill_due_valid[port][slot] = 1'b0;
@@ -667,7 +745,9 @@ module hsr_tb;
     for (int port = 0; port < 2; port++) begin
       if (stall_bursts && stall_left[port] == 0 && random_range(0, 999) < 2)
         stall_left[port] = random_range(50, 400);
-      if (stall_left[port] > 0) begin
+      if (shade_held[port]) begin
+        shd_ready[port] <= 1'b0;
+      end else if (stall_left[port] > 0) begin
         shd_ready[port] <= 1'b0;
         stall_left[port]--;
       end else if (ready_percent >= 100)
@@ -1339,6 +1419,112 @@ module hsr_tb;
     check_counters(0, tiles_done, tiles_done);
   endtask
 
+  // The steps of the ordering tests are segments of the streams, started one at a time.
+  task automatic start_segment(int port, int number);
+    segment[port] = number;
+    stream_done[port] = 1'b0;
+    gap_left[port] = gap_of(port, position[port]);
+  endtask
+
+  task automatic wait_segment(int port);
+    clk_align();
+    while (!stream_done[port])
+      @(posedge clk);
+  endtask
+
+  task automatic wait_settled();
+    while (!all_passes_settled())
+      @(posedge clk);
+  endtask
+
+  // The earlier pass takes partition 0 on rast0 and drains while shd0 is held low. The new pass of its tile
+  // comes on the given port and may only take the partitions in enable. With open set, the new pass is taken
+  // while the earlier one is still open, and the earlier pass's tile end comes 200 cycles after its last block.
+  task automatic returning_pass(int earlier, int later, int port, logic [7:0] enable, bit open);
+    ring_write(0, 8'h02, 16'h0001);
+    shade_held[0] = 1'b1;
+    start_segment(0, earlier);
+    if (open) begin
+      wait_cycles(20);
+      ring_write(0, 8'h02, 16'(enable));
+      start_segment(port, later);
+      wait_segment(0);
+    end else begin
+      wait_segment(0);
+      wait_cycles(100);
+      ring_write(0, 8'h02, 16'(enable));
+      start_segment(port, later);
+    end
+    wait_cycles(200);
+    shade_held[0] = 1'b0;
+    wait_segment(port);
+    wait_settled();
+  endtask
+
+  task automatic test_pass_order();
+    start(1'b0);
+    release_core();
+    wait_ready();
+    traffic_go = 1'b1;
+
+    // new pass in the lower row's partition nearest shd0
+    returning_pass(1, 2, 0, 8'(1 << ((partitions - 1) & ~1)), 1'b0);
+
+    // new pass in the upper row
+    returning_pass(3, 4, 0, 8'h02, 1'b0);
+
+    // new pass on rast1
+    returning_pass(5, 6, 1, 8'h02, 1'b0);
+
+    // new pass on rast1 while the earlier one is open
+    returning_pass(7, 8, 1, 8'h02, 1'b1);
+
+    wait_drained();
+    check_credits_home();
+    ring_expect(0, 8'h02, 16'h0002, "PART_ENABLE");
+    check_counters(0, tiles_done, tiles_done);
+  endtask
+
+  // Port 0 opens a tile, port 1 takes a block of it while it is open, and port 0 then sends it again and
+  // again. Port 1 took its block before port 0's second pass, and long before its third, whose first block
+  // the port can only take once the second pass has started. Port 1's pass must therefore have sent its
+  // tile-done before any request of port 0's third pass leaves, whatever the order of the two ports' blocks
+  // in any one cycle.
+  task automatic test_port_order();
+    int          other = -1;
+    int          third = -1;
+    int          seen = 0;
+    int          ahead = 0;
+    logic [14:0] tile = passes[0][14:0];
+    start(1'b1);
+    traffic_go = 1'b1;
+    start_segment(0, 1);
+    start_segment(1, 1);
+    wait_drained();
+    check_credits_home();
+    check_counters(0, tiles_done, tiles_done);
+
+    for (int number = 0; number < pass_count; number++) begin
+      if (passes[number][14:0] != tile)
+        continue;
+      if (pass_port_of(number) == 1)
+        other = number;
+      else if (++seen == 3)
+        third = number;
+    end
+    for (int number = 0; number < pass_count; number++)
+      if (pass_port_of(number) == 0 && pass_first_request[number] >= 0
+          && pass_first_request[number] < pass_first_request[other])
+        ahead++;
+    $display("tile %h: %s sent its requests in cycles %0d to %0d, with %0d passes of rast0 ahead of it", tile,
+             pass_name(other), pass_first_request[other], pass_done_cycle[other], ahead);
+    if (pass_state[other] != DONE || pass_state[third] != DONE)
+      fail($sformatf("tile %h: a pass did not finish", tile));
+    else if (pass_done_cycle[other] >= pass_first_request[third])
+      fail($sformatf("tile %h: %s sent its tile-done in cycle %0d, but rast0's third pass sent its first request in cycle %0d",
+                     tile, pass_name(other), pass_done_cycle[other], pass_first_request[third]));
+  endtask
+
   // MAIN
   initial begin
     string folder = "tests/cases";
@@ -1379,6 +1565,7 @@ module hsr_tb;
       credit_pulses_after_reset[port] = 0;
       last_credit_cycle[port] = 0;
       stall_left[port] = 0;
+      shade_held[port] = 1'b0;
       blocks_while_disabled[port] = 0;
       for (int slot = 0; slot < KILL_SLOTS; slot++) begin
         kill_due_valid[port][slot] = 1'b0;
@@ -1396,10 +1583,8 @@ module hsr_tb;
       for (int slot = 0; slot < 64; slot++)
         slot_known[partition][slot] = 1'b0;
     end
-    for (int tile = 0; tile < 32768; tile++) begin
+    for (int tile = 0; tile < 32768; tile++)
       tile_pass[tile] = -1;
-      tile_next[tile] = -1;
-    end
     for (int word = 0; word < EXPECT_WORDS; word++) begin
       lanes_sent[word] = '0;
       finals_of_block[word] = '0;
@@ -1438,6 +1623,11 @@ module hsr_tb;
       pass_opened_disabled[number] = 1'b0;
       pass_last_kill[number] = 0;
       pass_clean_end[number] = 1'b0;
+      pass_after[number] = -1;
+      pass_taken[number] = -1;
+      pass_first_request[number] = -1;
+      pass_done_cycle[number] = -1;
+      pass_out_of_turn[number] = 1'b0;
     end
     if (stream_length[0] + stream_length[1] == 0 || pass_count == 0) begin
       $display("BENCH FAIL: no vectors for test %s in %s", test, folder);
@@ -1486,6 +1676,14 @@ module hsr_tb;
       "ring_reset": begin
         watchdog_cycles = 60000;
         test_ring_reset();
+      end
+      "pass_order": begin
+        watchdog_cycles = 10000;
+        test_pass_order();
+      end
+      "port_order": begin
+        watchdog_cycles = 5000;
+        test_port_order();
       end
       "ring": begin
         latency_min = 1;
