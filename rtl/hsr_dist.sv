@@ -176,10 +176,14 @@ module hsr_dist #(
   logic [1:0][PARTITIONS-1:0] candidate;
   logic [1:0]                 candidate_ready;
   logic                       same_tile;
+  logic [1:0]                 skid_same_tile;  // the other port's skid holds this port's head tile
+  logic [1:0]                 yield_to_other;
   logic [1:0]                 allocate;
   logic [1:0][PARTITIONS-1:0] target;
 
   assign same_tile = head_tile[0] == head_tile[1];
+  assign skid_same_tile[0] = skid_data[1][21:7] == head_tile[0];
+  assign skid_same_tile[1] = skid_data[0][21:7] == head_tile[1];
 
   for (genvar port = 0; port < 2; port++) begin : gen_lookup
     assign head_tile[port] = head_data[port][21:7];
@@ -196,10 +200,14 @@ module hsr_dist #(
     assign target[port] = {PARTITIONS{go[port]}} & (match[port] | candidate[port] & {PARTITIONS{allocate[port]}});
   end
 
-  // Two heads of one tile that no entry holds go in the order in which their ports took them, so one tile
-  // never takes two entries and neither port waits for a pass that came after its block.
-  assign allocate[0] = ~hit[0] & candidate_ready[0] & ~(head_valid[1] & same_tile & port1_first[0][0]);
-  assign allocate[1] = ~hit[1] & candidate_ready[1] & ~(head_valid[0] & same_tile & ~port1_first[0][0]);
+  // Blocks of one tile that no entry holds go in the order in which their ports took them, so one tile never
+  // takes two entries and neither port waits for a pass that came after its block. A head also yields to an older
+  // block of its tile in the other port's skid register, whose port opened the tile first.
+  assign yield_to_other[0] = head_valid[1] & same_tile & port1_first[0][0]
+                           | skid_valid[1] & skid_same_tile[0] & port1_first[0][1];
+  assign yield_to_other[1] = head_valid[0] & same_tile & ~port1_first[0][0]
+                           | skid_valid[0] & skid_same_tile[1] & ~port1_first[1][0];
+  assign allocate = ~hit & candidate_ready & ~yield_to_other;
   assign go = head_valid & (hit_ready | allocate);
 
   // STEERING
