@@ -100,7 +100,8 @@ def run(program, name, plusargs, period, out, minutes):
     if errors:
         trouble.append(errors[0].strip())
     verdict = "FAIL, " + "; ".join(trouble) if trouble or found[1] != "PASS" else "PASS"
-    return f"{verdict} ({seconds:.1f} s, {log.relative_to(ROOT)})", found
+    shown = log.relative_to(ROOT) if log.is_relative_to(ROOT) else log
+    return f"{verdict} ({seconds:.1f} s, {shown})", found
 
 
 def main():
