@@ -758,12 +758,12 @@ Verification
 
 The Python reference model (``model/``) and the self-checking testbench ``tb/hsr_tb.sv`` follow this document and the
 interface note. The testbench drives ``hsr_top``, tests each partition where it stands, and reads its vectors from
-``tests/cases``, which ``model/gen_vectors.py`` writes. Every run checks every request against the model, the credits
-on both kill ports and the counters at the end. It also checks that the passes of one tile address send their requests
-one pass after another, in the order in which their ports took their first blocks. The bench has eleven runs. The nine
-that both levels run take 22 to 24 s of simulation together in Verilator (``signoff run signoff/hsr_top.toml --only
-bench``, and the same on ``hsr_part``), and ``test=pass_order`` and ``test=port_order``, which run on ``hsr_top``
-alone, add less than a second.
+``tests/cases``, which ``model/gen_vectors.py`` writes. Every run checks every request against the model, the credits on
+both kill ports and the counters at the end. It also checks that the passes of one tile address send their requests one
+pass after another, in the order in which their ports took their first blocks, with ``rast0``'s pass first when both
+ports took them in the same cycle. The bench has eleven runs. The nine that both levels run take 22 to 24 s of
+simulation together in Verilator (``signoff run signoff/hsr_top.toml --only bench``, and the same on ``hsr_part``), and
+``test=pass_order`` and ``test=port_order``, which run on ``hsr_top`` alone, add about a second.
 
 ======================  ===========================================================================  ==================
 run                     stimulus                                                                     covers
@@ -810,7 +810,13 @@ run                     stimulus                                                
                         ``rast1`` while the earlier pass is still open
 ``test=port_order``     ``rast1`` takes a block of a tile that ``rast0`` has open, and ``rast0``     order of one tile
                         sends that tile twelve times back to back. The pass of ``rast1`` must have   address on both
-                        sent its tile-done before the third pass of ``rast0`` sends a request.       ports
+                        sent its tile-done before the third pass of ``rast0`` sends a request.       ports, the skid
+                        ``rast0`` then holds a returning tile address in its head register and       register, the
+                        takes the first block of a new tile into its skid register, and ``rast1``    tie between the
+                        takes that tile five cycles later and then in the same cycle. Both ports     ports
+                        take the first block of a new tile, and of a returning one whose earlier
+                        pass still drains, in the same cycle. ``rast0``'s pass must go first in
+                        every case.
 ======================  ===========================================================================  ==================
 
 Sign-off's coverage and mutant checks give these results over all nine runs, on each level

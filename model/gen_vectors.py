@@ -441,7 +441,8 @@ def run_pass_order(folder):
 
 
 def run_port_order(folder):
-    """Port 1 takes a block of a tile that port 0 has open, and port 0 then sends the tile again and again."""
+    """Blocks of one tile address on both ports: taken while the other port has the tile open, behind a waiting head,
+    and in one cycle."""
     run = Run("port_order", 11)
     tile = 0x1375
     passes = [opaque_blocks(run.new_pass(tile, 0, 1), [2 * number, 2 * number + 1], 500, 0x1000 + number * 0x10)
@@ -454,6 +455,31 @@ def run_port_order(folder):
     other.blocks.append((punch, 0x0F, 10, 0))
     run.one_at_a_time(0, passes)
     run.one_at_a_time(1, [other])
+
+    # behind a waiting head: port 0 sends a returning address and then a new tile, whose first block goes to its
+    # skid register; port 1 sends the new tile five cycles later, then in the same cycle
+    for number, (returning, tile, gap) in enumerate([(0x0111, 0x0222, 6), (0x0333, 0x0444, 1)]):
+        segment = 2 + 2 * number
+        tag = 0x1100 + number * 0x2000
+        run.one_at_a_time(0, [opaque_blocks(run.new_pass(returning, 0, segment), [1, 2], 500, tag)])
+        waiting = opaque_blocks(run.new_pass(returning, 0, segment + 1), [3, 4], 500, tag + 0x100)
+        skid = opaque_blocks(run.new_pass(tile, 0, segment + 1), [5, 6], 500, tag + 0x1100)
+        late = opaque_blocks(run.new_pass(tile, 1, segment + 1), [7, 8], 400, tag + 0x1200)
+        block, kill, latency, _ = late.blocks[0]
+        late.blocks[0] = (block, kill, latency, gap)
+        run.two_open(0, [waiting, skid])
+        run.one_at_a_time(1, [late])
+
+    # first blocks of one tile on both ports in one cycle: a new tile, and a returning address
+    for port in range(2):
+        fresh = opaque_blocks(run.new_pass(0x0555, port, 6), [1 + port, 3 + port], 500 - 100 * port,
+                              0x5500 + port * 0x10)
+        run.one_at_a_time(port, [fresh])
+    run.one_at_a_time(0, [opaque_blocks(run.new_pass(0x0666, 0, 7), [1, 2], 500, 0x6600)])
+    for port in range(2):
+        returning = opaque_blocks(run.new_pass(0x0666, port, 8), [3 + port, 5 + port], 400 - 100 * port,
+                                  0x6700 + port * 0x10)
+        run.one_at_a_time(port, [returning])
     run.write(folder)
 
 

@@ -316,15 +316,21 @@ module hsr_tb;
     return $sformatf("the pass taken on rast%0d in cycle %0d", pass_port_of(number), pass_taken[number]);
   endfunction
 
-  // A pass sends nothing until every pass of its tile that was taken in an earlier cycle has sent its
-  // tile-done. That covers a tile address that returns while its earlier pass drains, and blocks of one tile
-  // waiting on both ports, which go in the order in which their ports took them.
+  // Of two passes of one tile taken in the same cycle, the one on rast0 counts as taken first.
+  function automatic bit taken_before(int first, int second);
+    return pass_taken[first] < pass_taken[second]
+           || pass_taken[first] == pass_taken[second] && pass_port_of(first) < pass_port_of(second);
+  endfunction
+
+  // A pass sends nothing until every pass of its tile that was taken before it has sent its tile-done. That
+  // covers a tile address that returns while its earlier pass drains, and blocks of one tile waiting on both
+  // ports, which go in the order in which their ports took them.
   task automatic check_turn(int port, int number, logic [159:0] data, string what);
     logic [14:0] tile = data[23:9];
     string       request = data[1:0] == 2'd2 ? "tile-done request"
                            : $sformatf("%s request for block %0d", what, data[8:2]);
     for (int other = tile_pass[tile]; other >= 0; other = pass_after[other])
-      if (other != number && in_flight(other) && pass_taken[other] < pass_taken[number]
+      if (other != number && in_flight(other) && taken_before(other, number)
           && !pass_out_of_turn[number]) begin
         pass_out_of_turn[number] = 1'b1;
         fail($sformatf("tile %h: %s of %s left on shd%0d before the tile-done of %s", tile, request,
@@ -1485,11 +1491,74 @@ module hsr_tb;
     check_counters(0, tiles_done, tiles_done);
   endtask
 
+  // Passes of one segment and port, counted from 0 in stream order.
+  function automatic int segment_pass(int wanted, int port, int count = 0);
+    int seen = 0;
+    for (int number = 0; number < pass_count; number++)
+      if (int'(passes[number][23:16]) == wanted && pass_port_of(number) == port) begin
+        if (seen == count)
+          return number;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  // An earlier pass of the returning tile takes partition 0 on rast0 and drains while shd0 is held low. Port 0
+  // then takes a block of that tile into its head, where it waits, and the first block of a new tile into its
+  // skid register one cycle later. Port 1 takes its own first block of the new tile offset cycles after that.
+  task automatic behind_waiting_head(int earlier, int later, int offset);
+    int returning;
+    int skid;
+    int late;
+    ring_write(0, 8'h02, 16'h0001);
+    shade_held[0] = 1'b1;
+    start_segment(0, earlier);
+    wait_segment(0);
+    ring_write(0, 8'h02, 16'(full_mask & 8'hFE));
+    start_segment(0, later);
+    start_segment(1, later);
+    wait_cycles(300);
+    shade_held[0] = 1'b0;
+    wait_drained();
+
+    // the stimulus took its intended shape
+    returning = segment_pass(later, 0);
+    skid = segment_pass(later, 0, 1);
+    late = segment_pass(later, 1);
+    $display("tile %h: rast0 took its block in cycle %0d behind a waiting head, rast1 in cycle %0d",
+             passes[skid][14:0], pass_taken[skid], pass_taken[late]);
+    if (pass_done_cycle[segment_pass(earlier, 0)] <= pass_taken[returning]
+        || pass_taken[skid] != pass_taken[returning] + 1 || pass_taken[late] != pass_taken[skid] + offset)
+      fail($sformatf("tile %h: blocks taken in cycles %0d, %0d and %0d, not behind a waiting head %0d cycles apart",
+                     passes[skid][14:0], pass_taken[returning], pass_taken[skid], pass_taken[late], offset));
+  endtask
+
+  // Both ports take the first block of one tile in the same cycle. With an earlier pass given, both blocks
+  // must wait for its tile-done.
+  task automatic same_cycle(int wanted, int earlier = -1);
+    int first;
+    int second;
+    start_segment(0, wanted);
+    start_segment(1, wanted);
+    wait_drained();
+    first = segment_pass(wanted, 0);
+    second = segment_pass(wanted, 1);
+    $display("tile %h: rast0 and rast1 took their first blocks in cycles %0d and %0d", passes[first][14:0],
+             pass_taken[first], pass_taken[second]);
+    if (pass_taken[first] != pass_taken[second])
+      fail($sformatf("tile %h: first blocks taken in cycles %0d and %0d, not in one cycle", passes[first][14:0],
+                     pass_taken[first], pass_taken[second]));
+    if (earlier >= 0 && pass_done_cycle[earlier] <= pass_taken[first])
+      fail($sformatf("tile %h: first blocks taken in cycle %0d, after the earlier pass's tile-done",
+                     passes[first][14:0], pass_taken[first]));
+  endtask
+
   // Port 0 opens a tile, port 1 takes a block of it while it is open, and port 0 then sends it again and
   // again. Port 1 took its block before port 0's second pass, and long before its third, whose first block
   // the port can only take once the second pass has started. Port 1's pass must therefore have sent its
   // tile-done before any request of port 0's third pass leaves, whatever the order of the two ports' blocks
-  // in any one cycle.
+  // in any one cycle. The later segments put blocks of one tile on both ports behind a waiting head and in
+  // one cycle, where the turn check of every request holds them to their order.
   task automatic test_port_order();
     int          other = -1;
     int          third = -1;
@@ -1501,8 +1570,6 @@ module hsr_tb;
     start_segment(0, 1);
     start_segment(1, 1);
     wait_drained();
-    check_credits_home();
-    check_counters(0, tiles_done, tiles_done);
 
     for (int number = 0; number < pass_count; number++) begin
       if (passes[number][14:0] != tile)
@@ -1513,7 +1580,7 @@ module hsr_tb;
         third = number;
     end
     for (int number = 0; number < pass_count; number++)
-      if (pass_port_of(number) == 0 && pass_first_request[number] >= 0
+      if (passes[number][14:0] == tile && pass_port_of(number) == 0 && pass_first_request[number] >= 0
           && pass_first_request[number] < pass_first_request[other])
         ahead++;
     $display("tile %h: %s sent its requests in cycles %0d to %0d, with %0d passes of rast0 ahead of it", tile,
@@ -1523,6 +1590,28 @@ module hsr_tb;
     else if (pass_done_cycle[other] >= pass_first_request[third])
       fail($sformatf("tile %h: %s sent its tile-done in cycle %0d, but rast0's third pass sent its first request in cycle %0d",
                      tile, pass_name(other), pass_done_cycle[other], pass_first_request[third]));
+
+    // rast1 five cycles after rast0's skid block, then in the same cycle
+    behind_waiting_head(2, 3, 5);
+    behind_waiting_head(4, 5, 0);
+
+    // a new tile, then a returning one whose first blocks both wait for the earlier pass
+    same_cycle(6);
+    ring_write(0, 8'h02, 16'h0001);
+    shade_held[0] = 1'b1;
+    start_segment(0, 7);
+    wait_segment(0);
+    ring_write(0, 8'h02, 16'(full_mask & 8'hFE));
+    fork
+      same_cycle(8, segment_pass(7, 0));
+      begin
+        wait_cycles(300);
+        shade_held[0] = 1'b0;
+      end
+    join
+
+    check_credits_home();
+    check_counters(0, tiles_done, tiles_done);
   endtask
 
   // MAIN
@@ -1682,7 +1771,7 @@ module hsr_tb;
         test_pass_order();
       end
       "port_order": begin
-        watchdog_cycles = 5000;
+        watchdog_cycles = 10000;
         test_port_order();
       end
       "ring": begin
