@@ -811,12 +811,14 @@ run                     stimulus                                                
 ``test=port_order``     ``rast1`` takes a block of a tile that ``rast0`` has open, and ``rast0``     order of one tile
                         sends that tile twelve times back to back. The pass of ``rast1`` must have   address on both
                         sent its tile-done before the third pass of ``rast0`` sends a request.       ports, the skid
-                        ``rast0`` then holds a returning tile address in its head register and       register, the
-                        takes the first block of a new tile into its skid register, and ``rast1``    tie between the
-                        takes that tile five cycles later and then in the same cycle. Both ports     ports
+                        ``rast0`` then holds a returning tile address in its head register and       registers of both
+                        takes the first block of a new tile into its skid register, and ``rast1``    ports, the tie
+                        takes that tile five cycles later and then in the same cycle. Both ports     between the ports
                         take the first block of a new tile, and of a returning one whose earlier
                         pass still drains, in the same cycle. ``rast0``'s pass must go first in
-                        every case.
+                        each of these cases. Last, the roles of the ports are swapped (``rast1``
+                        waits behind ``shd1`` held low, and ``rast0`` takes the new tile five
+                        cycles after it), and ``rast1``'s pass must go first.
 ======================  ===========================================================================  ==================
 
 Sign-off's coverage and mutant checks give these results over all nine runs, on each level

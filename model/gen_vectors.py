@@ -456,19 +456,21 @@ def run_port_order(folder):
     run.one_at_a_time(0, passes)
     run.one_at_a_time(1, [other])
 
-    # behind a waiting head: port 0 sends a returning address and then a new tile, whose first block goes to its
-    # skid register; port 1 sends the new tile five cycles later, then in the same cycle
-    for number, (returning, tile, gap) in enumerate([(0x0111, 0x0222, 6), (0x0333, 0x0444, 1)]):
-        segment = 2 + 2 * number
-        tag = 0x1100 + number * 0x2000
-        run.one_at_a_time(0, [opaque_blocks(run.new_pass(returning, 0, segment), [1, 2], 500, tag)])
-        waiting = opaque_blocks(run.new_pass(returning, 0, segment + 1), [3, 4], 500, tag + 0x100)
-        skid = opaque_blocks(run.new_pass(tile, 0, segment + 1), [5, 6], 500, tag + 0x1100)
-        late = opaque_blocks(run.new_pass(tile, 1, segment + 1), [7, 8], 400, tag + 0x1200)
+    # behind a waiting head: a port sends a returning address and then a new tile, whose first block goes to its
+    # skid register, and the other port sends the new tile after an idle gap
+    def behind_waiting_head(port, segment, returning, tile, gap, tag):
+        run.one_at_a_time(port, [opaque_blocks(run.new_pass(returning, port, segment), [1, 2], 500, tag)])
+        waiting = opaque_blocks(run.new_pass(returning, port, segment + 1), [3, 4], 500, tag + 0x100)
+        skid = opaque_blocks(run.new_pass(tile, port, segment + 1), [5, 6], 500, tag + 0x1100)
+        late = opaque_blocks(run.new_pass(tile, port ^ 1, segment + 1), [7, 8], 400, tag + 0x1200)
         block, kill, latency, _ = late.blocks[0]
         late.blocks[0] = (block, kill, latency, gap)
-        run.two_open(0, [waiting, skid])
-        run.one_at_a_time(1, [late])
+        run.two_open(port, [waiting, skid])
+        run.one_at_a_time(port ^ 1, [late])
+
+    # port 1 five cycles after port 0's skid block, then in the same cycle
+    behind_waiting_head(0, 2, 0x0111, 0x0222, 6, 0x1100)
+    behind_waiting_head(0, 4, 0x0333, 0x0444, 1, 0x3100)
 
     # first blocks of one tile on both ports in one cycle: a new tile, and a returning address
     for port in range(2):
@@ -480,6 +482,9 @@ def run_port_order(folder):
         returning = opaque_blocks(run.new_pass(0x0666, port, 8), [3 + port, 5 + port], 400 - 100 * port,
                                   0x6700 + port * 0x10)
         run.one_at_a_time(port, [returning])
+
+    # port 0 five cycles after port 1's skid block
+    behind_waiting_head(1, 9, 0x0777, 0x0888, 6, 0x5100)
     run.write(folder)
 
 

@@ -1503,31 +1503,32 @@ module hsr_tb;
     return -1;
   endfunction
 
-  // An earlier pass of the returning tile takes partition 0 on rast0 and drains while shd0 is held low. Port 0
-  // then takes a block of that tile into its head, where it waits, and the first block of a new tile into its
-  // skid register one cycle later. Port 1 takes its own first block of the new tile offset cycles after that.
-  task automatic behind_waiting_head(int earlier, int later, int offset);
+  // An earlier pass of the returning tile takes partition 0 on rast0 (partition 1 on rast1) and drains while
+  // that row's shade port is held low. The port then takes a block of that tile into its head, where it waits,
+  // and the first block of a new tile into its skid register one cycle later. The other port takes its own
+  // first block of the new tile offset cycles after that.
+  task automatic behind_waiting_head(int earlier, int later, int offset, int port = 0);
     int returning;
     int skid;
     int late;
-    ring_write(0, 8'h02, 16'h0001);
-    shade_held[0] = 1'b1;
-    start_segment(0, earlier);
-    wait_segment(0);
-    ring_write(0, 8'h02, 16'(full_mask & 8'hFE));
+    ring_write(0, 8'h02, 16'(1 << port));
+    shade_held[port] = 1'b1;
+    start_segment(port, earlier);
+    wait_segment(port);
+    ring_write(0, 8'h02, 16'(full_mask & ~(8'd1 << port)));
     start_segment(0, later);
     start_segment(1, later);
     wait_cycles(300);
-    shade_held[0] = 1'b0;
+    shade_held[port] = 1'b0;
     wait_drained();
 
     // the stimulus took its intended shape
-    returning = segment_pass(later, 0);
-    skid = segment_pass(later, 0, 1);
-    late = segment_pass(later, 1);
-    $display("tile %h: rast0 took its block in cycle %0d behind a waiting head, rast1 in cycle %0d",
-             passes[skid][14:0], pass_taken[skid], pass_taken[late]);
-    if (pass_done_cycle[segment_pass(earlier, 0)] <= pass_taken[returning]
+    returning = segment_pass(later, port);
+    skid = segment_pass(later, port, 1);
+    late = segment_pass(later, port ^ 1);
+    $display("tile %h: rast%0d took its block in cycle %0d behind a waiting head, rast%0d in cycle %0d",
+             passes[skid][14:0], port, pass_taken[skid], port ^ 1, pass_taken[late]);
+    if (pass_done_cycle[segment_pass(earlier, port)] <= pass_taken[returning]
         || pass_taken[skid] != pass_taken[returning] + 1 || pass_taken[late] != pass_taken[skid] + offset)
       fail($sformatf("tile %h: blocks taken in cycles %0d, %0d and %0d, not behind a waiting head %0d cycles apart",
                      passes[skid][14:0], pass_taken[returning], pass_taken[skid], pass_taken[late], offset));
@@ -1609,6 +1610,9 @@ module hsr_tb;
         shade_held[0] = 1'b0;
       end
     join
+
+    // rast0 five cycles after rast1's skid block
+    behind_waiting_head(9, 10, 5, 1);
 
     check_credits_home();
     check_counters(0, tiles_done, tiles_done);
