@@ -260,9 +260,10 @@ The rasterizer must keep these rules on each port:
 * A port interleaves the blocks of at most two open tiles.
 * A tile with no block but its tile-end block is legal. It takes a partition and yields only the tile-done request.
 * A port may start a tile whose address is still open on the other port (from the transfer of its first block to the
-  transfer of its tile-end block) only while it has no other tile open. The new tile's first block waits for the other port's pass, and a port with a second
-  open tile would hold that tile's tile-end block behind the waiting block, so two ports doing this to each other would
-  both wait for good.
+  transfer of its tile-end block) only while it has no other tile open. The new tile's first block waits for the other
+  port's pass, and a port with a second open tile would hold that tile's tile-end block behind the waiting block, so
+  two ports doing this to each other would both wait for good. A tile whose first blocks both ports take in one cycle
+  is open on neither port before that cycle, so either port may start it, and port 0's pass goes first.
 
 The unit sustains two blocks per cycle (one on each port) when each port alternates block by block between two open
 tiles, so that no partition is offered more than half a block per cycle. This holds with ``PARTITIONS`` at 8, the shade
