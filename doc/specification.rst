@@ -672,7 +672,11 @@ of another tile in a partition, a mask for a slot that is not waiting or with th
 tile done, or a fifth credit at the shader. It checks that a tile address has at most one map entry, that each queue
 slot has exactly one owner, that commits follow allocation order, that punch-through requests precede the finals and
 tile done follows everything else of its pass, that two passes of one address never overlap on the shade port, and
-that the credits owed, on the wire and held by the shader always add up to 4.
+that the credits owed, on the wire and held by the shader always add up to 4. The model sends each partition's
+requests straight to the shader and frees a map entry when the shader takes its tile-done request, which is the rule
+that the tile map keeps. The row chains and the output buffers between a partition and its port are not in the model,
+and neither is the order in which two ports' blocks of one address are served, so ``test=pass_order`` and
+``test=port_order`` check those.
 
 The pipeline model clocks one partition cycle by cycle with its depth, tag, owner and scoreboard rows, the queue, the
 issue slot, the forwarding and the bypass, and only the stalls stated in this document. Rows start with depth 0 and a
