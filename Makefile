@@ -121,6 +121,7 @@ own-checks:
 # jobserver the flow's ECO target ran the final report and the GDS merge side by side, and the merge read the
 # report's DEF before it was written (release-1).
 TOP_JOBS          ?= 14
+FLOW_HOME         ?= /opt/orfs/flow
 PART_SIGNOFF_JOBS ?= 1
 STAGE             := scripts/stage.sh
 PART_FLOW          = $(MAKE) -C flow BLOCK=hsr_part NUM_CORES=$(FLOW_JOBS)
@@ -145,8 +146,11 @@ build-hsr_part:
 	$(STAGE) part-detail-route flow part-grt $(PART_FLOW) detail-route
 	$(STAGE) part-final flow part-detail-route $(PART_FLOW) final
 	$(STAGE) part-eco eco part-final $(PART_FLOW) eco
-	$(STAGE) part-views flow part-eco $(PART_FLOW) views
-	@# The top is built on the views of the partition's final database, one corner a session.
+	@# A last round repairs slew, hold and setup on the first round's own route without sizing the clock again: the
+	@# first round's route left one 97-pin select net in u_input at 382 ps against 320 ps (release-2).
+	$(STAGE) part-eco-fix eco part-eco $(PART_FLOW) eco HSR_ECO_REPAIR='design hold setup' HSR_ECO_CLOCK_TRIM=
+	$(STAGE) part-views flow part-eco-fix $(PART_FLOW) views
+	@# The top is laid out on the views of the partition's database after its ECO, one corner a session.
 	$(STAGE) part-abstract flow part-eco env NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
 
 build-hsr_top:
@@ -165,10 +169,16 @@ build-hsr_top:
 	@# takes the wires off the nets around its cells, sign-off read 26 scan-enable pins of one station leaf up to
 	@# 336 ps against 320 ps and a partition's chain input -19.3 ps of setup in func at SS (release-1).
 	$(STAGE) top-eco-fix eco top-eco-hold $(TOP_FLOW) eco HSR_ECO_REPAIR='design setup hold' HSR_ECO_CLOCK_TRIM=
-	$(STAGE) top-views flow top-eco-fix $(TOP_FLOW) views
+	@# The top is laid out on the abstract written after the partition's first ECO round, and its outline and pins
+	@# are those of every later round. The partition's views and the GDS merged into the top's are then written
+	@# again from the partition's final database, which the top's sign-off and the own scripts read.
+	$(STAGE) part-final-abstract flow "part-eco-fix top-eco-fix" env NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
+	$(STAGE) top-gds flow part-final-abstract $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/hsr_top/config.mk WORK_HOME=build/hsr_top NUM_CORES=$(TOP_JOBS) do-gds
+	$(STAGE) top-views flow top-gds $(TOP_FLOW) views
 
-signoff-level-hsr_part: STEPS_BEFORE = part-eco
-signoff-level-hsr_top:  STEPS_BEFORE = part-eco top-eco-fix
+signoff-level-hsr_part: STEPS_BEFORE = part-eco-fix
+signoff-level-hsr_top:  STEPS_BEFORE = part-eco-fix top-gds
 signoff-level-%:
 	$(STAGE) signoff-$* signoff "$(STEPS_BEFORE)" $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$* \
 	  | tail -40
