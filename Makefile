@@ -149,13 +149,7 @@ build-hsr_part:
 	@# A last round repairs slew, hold and setup on the first round's own route without sizing the clock again: the
 	@# first round's route left one 97-pin select net in u_input at 382 ps against 320 ps (release-2).
 	$(STAGE) part-eco-fix eco part-eco $(PART_FLOW) eco HSR_ECO_REPAIR='design hold setup' HSR_ECO_CLOCK_TRIM=
-	@# Sign-off holds every pin to Liberty's 320 ps, where the flow's timing checks only the pins that Liberty gives
-	@# a limit, so a wire-bound load pin passes the flow's repair: after part-eco-fix, sign-off still read the 53 loads
-	@# of that select net at 382 ps (release-2). This round repairs against the SDC with the limit on every pin.
-	$(STAGE) part-eco-slew eco part-eco-fix sh -c '{ cat flow/hsr_part/hsr_part.sdc; \
-	  echo "set_max_transition 320 [current_design]"; } > build/hsr_part/eco_slew.sdc && \
-	  $(PART_FLOW) eco HSR_ECO_REPAIR="design hold setup" HSR_ECO_CLOCK_TRIM= HSR_SDC=build/hsr_part/eco_slew.sdc'
-	$(STAGE) part-views flow part-eco-slew $(PART_FLOW) views
+	$(STAGE) part-views flow part-eco-fix $(PART_FLOW) views
 	@# The top is laid out on the views of the partition's database after its ECO, one corner a session.
 	$(STAGE) part-abstract flow part-eco env NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
 
@@ -178,13 +172,13 @@ build-hsr_top:
 	@# The top is laid out on the abstract written after the partition's first ECO round, and its outline and pins
 	@# are those of every later round. The partition's views and the GDS merged into the top's are then written
 	@# again from the partition's final database, which the top's sign-off and the own scripts read.
-	$(STAGE) part-final-abstract flow "part-eco-slew top-eco-fix" env NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
+	$(STAGE) part-final-abstract flow "part-eco-fix top-eco-fix" env NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
 	$(STAGE) top-gds flow part-final-abstract $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/hsr_top/config.mk WORK_HOME=build/hsr_top NUM_CORES=$(TOP_JOBS) do-gds
 	$(STAGE) top-views flow top-gds $(TOP_FLOW) views
 
-signoff-level-hsr_part: STEPS_BEFORE = part-eco-slew
-signoff-level-hsr_top:  STEPS_BEFORE = part-eco-slew top-gds
+signoff-level-hsr_part: STEPS_BEFORE = part-eco-fix
+signoff-level-hsr_top:  STEPS_BEFORE = part-eco-fix top-gds
 signoff-level-%:
 	$(STAGE) signoff-$* signoff "$(STEPS_BEFORE)" $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$* \
 	  | tail -40
