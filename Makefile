@@ -149,14 +149,7 @@ build-hsr_part:
 	@# A last round repairs slew, hold and setup on the first round's own route without sizing the clock again: the
 	@# first round's route left one 97-pin select net in u_input at 382 ps against 320 ps (release-2).
 	$(STAGE) part-eco-fix eco part-eco $(PART_FLOW) eco HSR_ECO_REPAIR='design hold setup' HSR_ECO_CLOCK_TRIM=
-	@# The flow's timing gives Liberty's input pins no slew limit and the SDC sets no fanout limit, so a wire-bound
-	@# load pin passes every repair: after part-eco-fix, sign-off read the 53 far loads of one 97-pin select net in
-	@# u_input at 382 ps against 320 ps (release-2), which repair_design saw but did not mend as a slew violation.
-	@# This round repairs against the SDC with a fanout limit of 90, which splits that net and six others.
-	$(STAGE) part-eco-fanout eco part-eco-fix sh -c '{ cat flow/hsr_part/hsr_part.sdc; \
-	  echo "set_max_fanout 90 [current_design]"; } > build/hsr_part/eco_fanout.sdc && \
-	  $(PART_FLOW) eco HSR_ECO_REPAIR="design hold setup" HSR_ECO_CLOCK_TRIM= HSR_SDC=build/hsr_part/eco_fanout.sdc'
-	$(STAGE) part-views flow part-eco-fanout $(PART_FLOW) views
+	$(STAGE) part-views flow part-eco-fix $(PART_FLOW) views
 	@# The top is laid out on the views of the partition's database after its ECO, one corner a session.
 	$(STAGE) part-abstract flow part-eco env NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
 
@@ -179,13 +172,13 @@ build-hsr_top:
 	@# The top is laid out on the abstract written after the partition's first ECO round, and its outline and pins
 	@# are those of every later round. The partition's views and the GDS merged into the top's are then written
 	@# again from the partition's final database, which the top's sign-off and the own scripts read.
-	$(STAGE) part-final-abstract flow "part-eco-fanout top-eco-fix" env NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
+	$(STAGE) part-final-abstract flow "part-eco-fix top-eco-fix" env NUM_CORES=$(FLOW_JOBS) flow/hsr_top/part_views.sh 6_final
 	$(STAGE) top-gds flow part-final-abstract $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/hsr_top/config.mk WORK_HOME=build/hsr_top NUM_CORES=$(TOP_JOBS) do-gds
 	$(STAGE) top-views flow top-gds $(TOP_FLOW) views
 
-signoff-level-hsr_part: STEPS_BEFORE = part-eco-fanout
-signoff-level-hsr_top:  STEPS_BEFORE = part-eco-fanout top-gds
+signoff-level-hsr_part: STEPS_BEFORE = part-eco-fix
+signoff-level-hsr_top:  STEPS_BEFORE = part-eco-fix top-gds
 signoff-level-%:
 	$(STAGE) signoff-$* signoff "$(STEPS_BEFORE)" $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$* \
 	  | tail -40
