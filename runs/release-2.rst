@@ -161,3 +161,37 @@ command read it, and the four-state simulation of the synthesized netlists passe
 case ``xprop_unknown_credit`` of ``make check-bad-scripts`` failed for the same reason, which the script reports as a
 failure for another reason, so that target failed too. The index is left as it is in this release, because the top
 is laid out on this RTL.
+
+The partition's sign-off after ``part-eco-fanout`` (``-j 4``, 20:00 to 20:26) was far worse:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS -0.093284 ns, req_ready to u_output/gen_entry[3].stored[22]/D; 95 of 15676 endpoints miss
+   FAIL  electrical   slew/func/SS: 455 pins over; worst u_input/_07664_/A 0.5146 ns (at most 0.32)
+   SIGNOFF FAIL hsr_part (not signed off): 26 passed; failed: slack, electrical
+
+The round was taken out of the Makefile again, the clone's partition was put back to the database of
+``part-eco-fix`` (its ``6_final_pre_eco`` files), and the top's sign-off that had started on the fanout round's
+views was stopped. The release's figures are those of the partition after ``part-eco-fix`` and of the top's
+sign-off on its views (above). Not run on that final state again: the partition's views and the top's merged GDS
+were last written from the fanout round's database, and the own scripts ran once, on the ``part-eco-fix``
+partition, before the fanout round.
+
+Before and after
+----------------
+
+=====================================  ============================  ============================
+figure                                 release 1 (RTL 1c51c7e)       release 2 (RTL 7be62f3)
+=====================================  ============================  ============================
+partition sign-off                     PASS, +19.5 / +9.2 ps         FAIL electrical (one net), +14.7 / +9.1 ps
+top sign-off                           OPEN (IR tool row, goals)     FAIL levels, goals open; +27.6 / +8.8 ps
+top IR at sign-off                     11.0%                         1.12% VDD, 0.91% VSS
+flat setup at SS func                  -5.9 ps                       -5.4 ps
+skew across the levels                 86.3 ps                       109.5 ps
+partition sink spread at SS            44.2 ps                       42.8 ps
+workload throughput, seed 1            1.9095                        1.9027 (1.896 over seeds 1 to 8)
+=====================================  ============================  ============================
+
+What the next build needs: a slew limit on every pin (and a fanout limit) in the partition's SDC from placement on,
+so that the select net is buffered before routing; a trim of the top's early flops; and an index in ``hsr_dist``
+that Icarus Verilog elaborates. Each of these changes files that every stage reads, so both levels are built again.

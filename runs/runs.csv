@@ -135,3 +135,7 @@ release-1c,hsr_top,sign-off,-19.3,,8.1,0,0,4655,29564,"make signoff fourth start
 release-1d,flat,own scripts,-58.1,-66.2,5.0,,,,,"own scripts of the fourth start: flat SS func setup -58.1 ps on two chain inputs; skew 86.3 ps; insertion 435.5 ps; partition pin spread 1.5 ps; hold buffers top 4.49%; IR per rail 2.33/2.38%; check-bad-scripts pass (runs/release-1.rst)"
 release-1e,hsr_top,sign-off,6.6,,10.0,0,0,4656,29578,"make signoff fifth start (b96dc94, same clone): the last ECO round (6 slew buffers, setup repair, 8 hold buffers) routed to 0 on its second try; SIGNOFF OPEN hsr_top with only the ir tool row and goals open, 27 passed (runs/release-1.rst)"
 release-1f,flat,own scripts,-5.9,-5.9,5.0,,,,,"own scripts of the fifth start: flat SS func setup -5.9 ps on scan_in[12] into gen_part[5]; every other flat corner and mode met; skew 86.3 ps; insertion 435.5 ps; top hold buffers 4.50%; check-bad-scripts pass (runs/release-1.rst)"
+release-2a,hsr_part,sign-off,14.7,,9.1,0,0,5183,28153,"release-2 on the repaired RTL (7be62f3), partition after part-eco-fix: SIGNOFF FAIL on electrical alone, 53 loads of one select net in u_input at 382 ps against 320 ps; IR 0.77%; clock slew 51.0 ps (runs/release-2.rst)"
+release-2b,hsr_top,sign-off,27.6,,8.8,0,0,4798,21359,"release-2 top after three ECO rounds on that partition's final views: SIGNOFF FAIL on levels alone (the partition has no passing run), goals open; IR 1.12% passes, so the tool row went (runs/release-2.rst)"
+release-2c,flat,own scripts,-5.4,-5.5,4.8,,,,,"release-2 own scripts: flat SS func setup -5.4 ps on scan_in[10] into gen_part[4]; skew 109.5 ps FAIL; insertion 477.9 ps; partition spread 42.8 ps; hold buffers top 4.73%; IR per rail 2.39/2.38%; RTL xprop cannot be elaborated by Icarus (runs/release-2.rst)"
+release-2d,hsr_part,sign-off,-93.3,,10.0,0,0,5184,28153,"release-2 trial round part-eco-fanout (set_max_fanout 90 on the routed partition, 11 buffers): 455 slew pins up to 515 ps and setup -93.3 ps, so the round was taken out again (runs/release-2.rst)"
