@@ -6,10 +6,10 @@ contains six placements of the partition ``hsr_part`` and the spine logic, route
 its own power mesh on M8 and M9. Rasterizer ports, the ring, the clocks, the resets and scan are on the west edge,
 and the shade-request and kill-mask ports on the east edge. The port formats, handshakes and registers are given in
 the interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). The partition is
-signed off (part-signoff-10, and again in the release run). The top of the adopted build passed every sign-off check
-apart from its 'tool:' IR row and the throughput goal (top-signoff-9); the release run's top fails sign-off on one
-scan-enable leaf's slew and on a partition chain input's setup, which a last ECO round is to repair (the README).
-Release 1.0 has not been made yet, so the views below are not a release. The misses that the chip must know of are listed at the end.
+signed off on the RTL before the tile-map repair (part-signoff-10, part-signoff-11, release-1). In release-2, on the
+repaired RTL, the partition fails sign-off on the slew of one select net and the top on the levels check that
+follows from it, with the throughput goal open, so no release has been made and the views below are not a release.
+The misses that the chip must know of are listed at the end.
 
 Hand-off views
 --------------
@@ -112,11 +112,10 @@ Power
 takes feed points on its straps under each bump at a pitch of about 45 um or less. The static IR-drop limit of 3% per
 rail applies inside the unit, shared as 1.0% in the partitions and 2.0% in the top, measured from the bump feed
 points. Each macro is counted at 3 mW, about 198 mW for the 66 macros. The drop of the package and the chip grid
-above the bumps is not included. The routed partition's own drop is 0.77% on VDD and 0.73% on VSS (run
-part-signoff-10). The top's is 1.67% on VDD and 1.55% on VSS with the bumps alternating within 30 um of every spine
-point, 2.44% and 2.28% with a partition's (top-signoff-9, ``make check-targets``). The sign-off command's own figure for a top
-loads each partition at the middles of its pins, which puts most of a partition's current through three M6 straps
-(run top-ir-1), so the own solution with each partition's current spread over its pins stands in for it.
+above the bumps is not included. The routed partition's own drop is 0.77% on VDD and 0.73% on VSS (release-2). The
+top's is 1.12% on VDD and 0.91% on VSS at sign-off with the bumps alternating within 30 um of every spine point, and
+1.62% and 1.65% by the own solution with each partition's current spread over its pins, 2.39% and 2.38% with a
+partition's (release-2, ``make check-targets``).
 
 What the chip must hold
 -----------------------
@@ -166,13 +165,10 @@ Each miss stands in ``signoff/pending`` with its cause. Those that reach the chi
 
 * Throughput: 1.896 blocks per cycle at six partitions against 1.95 (seeds 1 to 8, 1.857 to 1.951). Seven
   partitions are needed for the goal.
-* Clock spread: the partition's sinks span 47.8 ps at SS against 35 ps (44.2 ps in the release run). The six
-  partition pins spread 8.0 ps against 5 ps in the adopted build and 1.5 ps in the release run, where skew across
-  the levels is 86.3 ps against 100 ps (99.6 ps in the adopted build).
-* IR drop: the sign-off command's figure for the top is a point-load estimate (8.09% and 11.0%). The own solution
-  gives 1.67% and 1.55% for the top and 2.44% and 2.28% with a partition, against 3% per rail (release run: 1.56%
-  and 1.65%, and 2.33% and 2.38%).
-* Chain inputs: in the release run, flat timing reads -58.1 ps of setup in ``func`` at SS from ``scan_in[10]`` to the
-  first chain register of partition 4, and -8.0 ps from ``scan_in[12]`` to partition 5's, against the ports' 450 ps
-  budget.
+* Clock spread: the partition's sinks span 42.8 ps at SS against 35 ps (release-2). The six partition pins lie
+  within 2.3 ps of each other at SS, and skew across the levels is 109.5 ps against 100 ps, set by the top's earliest
+  flops (release-1: 86.3 ps).
+* Slew: one select net in the partition's ``u_input`` reaches 382 ps at its far loads against 320 ps (release-2).
+* Chain inputs: flat timing reads -5.4 ps of setup in ``func`` at SS from ``scan_in[10]`` to the first chain register
+  of partition 4, against the ports' 450 ps budget (release-2).
 * The register files have a typical-only Liberty, so every figure that includes them is an estimate.
