@@ -161,7 +161,8 @@ Open (each with its figure in `signoff/pending` or the table above):
   among themselves, 19.6 ps early on the mean. An earlier tap for the depth test's gated branches at the tree stage
   is not built.
 - The position table did not run in release 2: `check-clocks` stops at the first corner whose clock report misses a
-  limit (the slow corner's skew), so the fast corner's report that the table reads was never written.
+  limit (the slow corner's skew), so the fast corner's report that the table reads was never written. `doc/positions.rst` is therefore still the
+  table of release 1.
 - The four-state simulation of the RTL (`check-xprop`, `scripts/xprop_sim.sh`) does not run on the repaired RTL:
   Icarus Verilog 13 stops at the two-dimensional index `stored[source0[0]][source1[0]]` in the function `ordered` of
   `hsr_dist` ("Array index expressions must be constant here"), so the check fails, and so does its bad-input case
