@@ -79,6 +79,10 @@ if {[llength $trims]} {
     clock_trim::repair_slew $clock $::env(HSR_ECO_CLOCK_SLEW)
     clock_trim::trim $clock [dict get $offsets $clock] $::env(HSR_ECO_CLOCK_SLEW) $::env(HSR_ECO_CLOCK_MODE)
   }
+  # HSR_ECO_CLOCK_TCL names a level's own script that runs after the trim, on the same session.
+  if {[env_var_exists_and_non_empty HSR_ECO_CLOCK_TCL]} {
+    source $::env(HSR_ECO_CLOCK_TCL)
+  }
 }
 if {"design" in $repairs} {
   set margin [expr {[env_var_exists_and_non_empty HSR_ECO_SLEW_MARGIN] ? $::env(HSR_ECO_SLEW_MARGIN) : 20}]

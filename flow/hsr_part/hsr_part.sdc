@@ -35,6 +35,18 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# DESIGN RULES IN THE FLOW
+# The flow holds every pin to the sign-off slew limit of 320 ps, which the
+# cell library gives output pins alone, and every net to a fanout of 32, so
+# that placement buffers wide select nets before routing: a 97-pin select net
+# of the input stage, driven by one INVx13, routed to 382 ps at its far loads,
+# and no repair on the routed database could split it (release-2). Sign-off
+# applies its own limits.
+if {$mode eq "flow"} {
+  set_max_transition 320 [current_design]
+  set_max_fanout 32 [current_design]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
