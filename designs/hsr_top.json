@@ -67,7 +67,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=pass_order",
-      "+test=port_order"
+      "+test=port_order",
+      "+test=held"
     ]
   },
   "spec": "doc/specification.rst",

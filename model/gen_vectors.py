@@ -488,6 +488,59 @@ def run_port_order(folder):
     run.write(folder)
 
 
+def run_held(folder):
+    """A port's block of a tile held behind its waiting head, while the other port opens that tile after it.
+
+    Rast1's first block comes in cycle -1 and cycle 0 is idle, because a new tile may take one more cycle to get
+    its partition, and the blocks after it must not move."""
+    run = Run("held", 12)
+    short = lambda r: r.randint(5, 60)  # noqa: E731
+
+    def delay(tile_pass, position, gap):
+        block, kill, latency, _ = tile_pass.blocks[position]
+        tile_pass.blocks[position] = (block, kill, latency, gap)
+
+    def interleave(first, second, first_from, second_from):
+        """Alternate the rest of two open tiles of one port, each closed by its tile end."""
+        entries = []
+        queues = [[(first, position) for position in range(first_from, len(first.blocks))] + [(first, None)],
+                  [(second, position) for position in range(second_from, len(second.blocks))] + [(second, None)]]
+        turn = 0
+        while any(queues):
+            if queues[turn]:
+                entries.append(queues[turn].pop(0))
+            turn ^= 1
+        return entries
+
+    # held tile end: rast0 sends a lone tile end of 0x0ac4 in cycle 5, which waits for rast1's pass, and a lone
+    # tile end of 0x3d86 behind it in cycle 6; rast1 opens 0x3d86 in cycle 8 with 0x0ac4 still open
+    long_pass = random_tile(run, run.new_pass(0x0AC4, 1, 1), 80, punch=0.25, latency=short)
+    delay(long_pass, 1, 1)
+    short_pass = random_tile(run, run.new_pass(0x3D86, 1, 1), 6, punch=0.25, latency=short)
+    waiting = run.new_pass(0x0AC4, 0, 1)
+    waiting.end_gap = 6
+    behind = run.new_pass(0x3D86, 0, 1)
+    run.place(0, [(waiting, None), (behind, None)])
+    run.place(1, [(long_pass, position) for position in range(8)] + [(short_pass, 0)]
+              + interleave(long_pass, short_pass, 8, 1))
+
+    # held first block: rast0 sends a lone tile end of 0x3ae1 in cycle 5, which waits for rast1's pass, and
+    # both ports send the first block of 0x6f53 in cycle 7, rast1 with 0x3ae1 still open
+    long_pass = random_tile(run, run.new_pass(0x3AE1, 1, 2), 80, punch=0.25, latency=short)
+    delay(long_pass, 1, 1)
+    new_pass = random_tile(run, run.new_pass(0x6F53, 1, 2), 6, punch=0.25, latency=short)
+    delay(new_pass, 0, 2)
+    waiting = run.new_pass(0x3AE1, 0, 2)
+    waiting.end_gap = 6
+    behind = random_tile(run, run.new_pass(0x6F53, 0, 2), 6, punch=0.25, latency=short)
+    delay(behind, 0, 1)
+    run.place(0, [(waiting, None)])
+    run.one_at_a_time(0, [behind])
+    run.place(1, [(long_pass, position) for position in range(5)] + [(new_pass, 0)]
+              + interleave(long_pass, new_pass, 5, 1))
+    run.write(folder)
+
+
 def ring_script(partitions):
     """Ring packets with the data that each returns, for one value of PARTITIONS."""
     ring = model.Ring(partitions)
@@ -580,6 +633,7 @@ RUNS = {
     "ring": run_ring,
     "pass_order": run_pass_order,
     "port_order": run_port_order,
+    "held": run_held,
 }
 
 

@@ -129,7 +129,12 @@ module hsr_dist #(
     if (source1 == FROM_INPUT) begin
       return 1'b0;
     end
-    return stored[source0[0]][source1[0]];
+    case ({source0[0], source1[0]})
+      2'b00:   return stored[0][0];
+      2'b01:   return stored[0][1];
+      2'b10:   return stored[1][0];
+      default: return stored[1][1];
+    endcase
   endfunction
 
   for (genvar port = 0; port < 2; port++) begin : gen_source
@@ -176,14 +181,11 @@ module hsr_dist #(
   logic [1:0][PARTITIONS-1:0] candidate;
   logic [1:0]                 candidate_ready;
   logic                       same_tile;
-  logic [1:0]                 skid_same_tile;  // the other port's skid holds this port's head tile
   logic [1:0]                 yield_to_other;
   logic [1:0]                 allocate;
   logic [1:0][PARTITIONS-1:0] target;
 
   assign same_tile = head_tile[0] == head_tile[1];
-  assign skid_same_tile[0] = skid_data[1][21:7] == head_tile[0];
-  assign skid_same_tile[1] = skid_data[0][21:7] == head_tile[1];
 
   for (genvar port = 0; port < 2; port++) begin : gen_lookup
     assign head_tile[port] = head_data[port][21:7];
@@ -200,13 +202,12 @@ module hsr_dist #(
     assign target[port] = {PARTITIONS{go[port]}} & (match[port] | candidate[port] & {PARTITIONS{allocate[port]}});
   end
 
-  // Blocks of one tile that no entry holds go in the order in which their ports took them, so one tile never
-  // takes two entries and neither port waits for a pass that came after its block. A head also yields to an older
-  // block of its tile in the other port's skid register, whose port opened the tile first.
-  assign yield_to_other[0] = head_valid[1] & same_tile & port1_first[0][0]
-                           | skid_valid[1] & skid_same_tile[0] & port1_first[0][1];
-  assign yield_to_other[1] = head_valid[0] & same_tile & ~port1_first[0][0]
-                           | skid_valid[0] & skid_same_tile[1] & ~port1_first[1][0];
+  // Two head blocks of one tile that no entry holds go in the order in which their ports took them, so one tile
+  // never takes two entries and neither head waits for a pass that came after its block. A block in a skid register
+  // holds back nothing of the other port: it may stand behind a head that waits for the other port's pass, and that
+  // pass may stand behind the other port's head.
+  assign yield_to_other[0] = head_valid[1] & same_tile & port1_first[0][0];
+  assign yield_to_other[1] = head_valid[0] & same_tile & ~port1_first[0][0];
   assign allocate = ~hit & candidate_ready & ~yield_to_other;
   assign go = head_valid & (hit_ready | allocate);
 

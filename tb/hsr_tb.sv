@@ -126,6 +126,7 @@ module hsr_tb;
   bit    strict_ring_latency = 1'b0;
   bit    ring_trace = 1'b0;
   int    watchdog_cycles = 200000;
+  int    progress_limit = 0;       // cycles without a transfer on any port that count as a hang; 0: off
   int    settle_gap = 5;           // cycles from a mask to the block that must see its commit
 
   // RANDOM NUMBERS
@@ -185,6 +186,7 @@ module hsr_tb;
   bit          pass_clean_end [PASS_WORDS];   // every commit was done before the tile end was taken
   int          pass_after [PASS_WORDS];       // next pass of the same tile, taken later
   longint      pass_taken [PASS_WORDS];       // cycle in which its port took the first block
+  longint      pass_head [PASS_WORDS];        // cycle in which the first block reached its port's head; -1 before
   longint      pass_first_request [PASS_WORDS];
   longint      pass_done_cycle [PASS_WORDS];
   bit          pass_out_of_turn [PASS_WORDS];
@@ -203,6 +205,8 @@ module hsr_tb;
   longint      accepted [2];
   longint      accepted_total = 0;
   bit          stream_done [2];
+  int          behind_head [2];               // pass whose first block may stand behind the port's head
+  longint      last_progress = 0;
 
   // SHADER STATE
   int          credits [2];
@@ -295,23 +299,6 @@ module hsr_tb;
     endcase
   endfunction
 
-  // The pass that a request belongs to. Passes of one tile are listed in the order in which their ports took
-  // them, and a request goes to the first one that it fits. A pass that leaves out of turn is then still
-  // checked against its own blocks, and a request that fits none is checked against the first.
-  function automatic int find_pass(logic [14:0] tile, int port, logic [159:0] data, string what);
-    int first = -1;
-    for (int number = tile_pass[tile]; number >= 0; number = pass_after[number])
-      if (in_flight(number)) begin
-        if (request_fits(number, port, data))
-          return number;
-        if (first < 0)
-          first = number;
-      end
-    if (first < 0)
-      fail($sformatf("%s request for tile %h on port %0d, which has no open pass", what, tile, port));
-    return first;
-  endfunction
-
   function automatic string pass_name(int number);
     return $sformatf("the pass taken on rast%0d in cycle %0d", pass_port_of(number), pass_taken[number]);
   endfunction
@@ -322,15 +309,61 @@ module hsr_tb;
            || pass_taken[first] == pass_taken[second] && pass_port_of(first) < pass_port_of(second);
   endfunction
 
-  // A pass sends nothing until every pass of its tile that was taken before it has sent its tile-done. That
-  // covers a tile address that returns while its earlier pass drains, and blocks of one tile waiting on both
-  // ports, which go in the order in which their ports took them.
+  // Passes of one tile on one port go in the port's order. Across the ports, a pass taken first goes first
+  // once its first block is at the head of its port no later than the other's. A first block held behind a
+  // waiting block of its port holds back nothing of the other port, so there the order is free.
+  function automatic bit goes_before(int first, int second);
+    if (!taken_before(first, second))
+      return 1'b0;
+    if (pass_port_of(first) == pass_port_of(second))
+      return 1'b1;
+    return pass_head[first] >= 0 && (pass_head[second] < 0 || pass_head[first] <= pass_head[second]);
+  endfunction
+
+  function automatic bit sending(int number);
+    return in_flight(number) && pass_first_request[number] >= 0;
+  endfunction
+
+  function automatic bit turn_come(int number);
+    for (int other = tile_pass[passes[number][14:0]]; other >= 0; other = pass_after[other])
+      if (other != number && in_flight(other) && (sending(other) || goes_before(other, number)))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The pass that a request belongs to. Passes of one tile never send at the same time, so a request goes to
+  // the pass of its tile that is sending, else to the first listed one that it fits and whose turn has come,
+  // else to the first that it fits. A pass that leaves out of turn is then still checked against its own
+  // blocks, and a request that fits none is checked against the first open pass.
+  function automatic int find_pass(logic [14:0] tile, int port, logic [159:0] data, string what);
+    int first = -1;
+    int fitting = -1;
+    for (int number = tile_pass[tile]; number >= 0; number = pass_after[number])
+      if (in_flight(number)) begin
+        if (sending(number) && request_fits(number, port, data))
+          return number;
+        if (fitting < 0 && request_fits(number, port, data) && turn_come(number))
+          fitting = number;
+        if (first < 0)
+          first = number;
+      end
+    for (int number = tile_pass[tile]; number >= 0 && fitting < 0; number = pass_after[number])
+      if (in_flight(number) && request_fits(number, port, data))
+        fitting = number;
+    if (first < 0)
+      fail($sformatf("%s request for tile %h on port %0d, which has no open pass", what, tile, port));
+    return fitting >= 0 ? fitting : first;
+  endfunction
+
+  // A pass sends nothing while another pass of its tile is sending, or while one that goes before it has not
+  // sent its tile-done. That covers a tile address that returns while its earlier pass drains, and blocks of
+  // one tile waiting on both ports.
   task automatic check_turn(int port, int number, logic [159:0] data, string what);
     logic [14:0] tile = data[23:9];
     string       request = data[1:0] == 2'd2 ? "tile-done request"
                            : $sformatf("%s request for block %0d", what, data[8:2]);
     for (int other = tile_pass[tile]; other >= 0; other = pass_after[other])
-      if (other != number && in_flight(other) && taken_before(other, number)
+      if (other != number && in_flight(other) && (sending(other) || goes_before(other, number))
           && !pass_out_of_turn[number]) begin
         pass_out_of_turn[number] = 1'b1;
         fail($sformatf("tile %h: %s of %s left on shd%0d before the tile-done of %s", tile, request,
@@ -548,6 +581,8 @@ module hsr_tb;
       tile_pass[tile] = number;
     pass_after[number] = -1;
     pass_taken[number] = cycle;
+    pass_head[number] = -1;
+    behind_head[port] = number;
     pass_state[number] = OPEN;
     pass_allowed[number] = (cycle - enable_changed < 64) ? (core_enable | previous_enable) : core_enable;
     // A tile taken while every partition is disabled waits at the port for any one to be enabled again.
@@ -617,6 +652,7 @@ module hsr_tb;
         position[port]++;
       segment[port]++;
       gap_left[port] = 0;
+      behind_head[port] = -1;
     end
     // requests dropped by the reset may have taken slots unseen
     for (int partition = 0; partition < PARTITIONS; partition++) begin
@@ -654,6 +690,13 @@ module hsr_tb;
            && slot_known[partition][tail];
   endfunction
 
+  task automatic report_open_passes();
+    for (int number = 0; number < pass_count; number++)
+      if (in_flight(number))
+        $display("open: tile %h, %s, %s, first request in cycle %0d", passes[number][14:0], pass_name(number),
+                 pass_state[number] == OPEN ? "open" : "ended", pass_first_request[number]);
+  endtask
+
   // CYCLE BY CYCLE
   always @(posedge clk) begin
     logic [319:0] record;
@@ -678,6 +721,13 @@ module hsr_tb;
     end
 
     for (int port = 0; port < 2; port++) begin
+      // Ready is low exactly while a block stands behind the port's head, so a first block taken there
+      // reached the head at the edge before ready is seen high again.
+      if (behind_head[port] >= 0 && rast_ready[port]) begin
+        pass_head[behind_head[port]] = cycle - 1;
+        behind_head[port] = -1;
+      end
+
       // rasterizer handshake
       if (in_reset || cycle == reset_rose) begin
         if (cycle - reset_fell > PORT_CLOSE && rast_ready[port])
@@ -691,6 +741,7 @@ module hsr_tb;
             core_limit[partition] = effective_limit(ring_limit[partition]);
         end
         accept_block(port);
+        last_progress = cycle;
       end
 
       // shade request handshake and the rules on shdN
@@ -701,8 +752,10 @@ module hsr_tb;
       end else begin
         if (held_valid[port] && (!shd_valid[port] || shd_data[port] != held_data[port]))
           fail($sformatf("shd%0d dropped or changed a request before it was taken", port));
-        if (shd_valid[port] && shd_ready[port])
+        if (shd_valid[port] && shd_ready[port]) begin
           take_request(port, shd_data[port]);
+          last_progress = cycle;
+        end
         held_valid[port] = shd_valid[port] && !shd_ready[port];
         held_data[port] = shd_data[port];
       end
@@ -830,6 +883,7 @@ module hsr_tb;
             kill_pending[port]--;
             pass_last_kill[kill_due_pass[port][pick]] = cycle;
             last_mask_cycle = cycle;
+            last_progress = cycle;
             pass_unreturned[kill_due_pass[port][pick]]--;
             unreturned[kill_due_data[port][pick][23:21]]--;
           end
@@ -850,6 +904,15 @@ module hsr_tb;
 
     if (cycle > longint'(watchdog_cycles)) begin
       fail($sformatf("watchdog: %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+
+    // no progress
+    if (progress_limit > 0 && traffic_go && !in_reset && !all_passes_settled()
+        && cycle - last_progress > longint'(progress_limit)) begin
+      fail($sformatf("hang: no block, request or mask for %0d cycles, rast_ready %b%b, shd_valid %b%b",
+                     progress_limit, rast_ready[1], rast_ready[0], shd_valid[1], shd_valid[0]));
+      report_open_passes();
       finish_run();
     end
   end
@@ -1558,8 +1621,8 @@ module hsr_tb;
   // again. Port 1 took its block before port 0's second pass, and long before its third, whose first block
   // the port can only take once the second pass has started. Port 1's pass must therefore have sent its
   // tile-done before any request of port 0's third pass leaves, whatever the order of the two ports' blocks
-  // in any one cycle. The later segments put blocks of one tile on both ports behind a waiting head and in
-  // one cycle, where the turn check of every request holds them to their order.
+  // in any one cycle. The later segments put blocks of one tile on both ports behind a waiting head, where
+  // the other port's block may go first, and in one cycle, where the turn check holds rast0's pass first.
   task automatic test_port_order();
     int          other = -1;
     int          third = -1;
@@ -1618,14 +1681,69 @@ module hsr_tb;
     check_counters(0, tiles_done, tiles_done);
   endtask
 
+  // Rast1 has a long tile open, and rast0 sends a lone tile end of it, which waits at its head for rast1's
+  // pass. A pass of a second tile then stands behind it on rast0, and rast1 opens that tile with the long
+  // one still open. The cycles in which the ports took each first block are checked against the case before
+  // it drains. Rast1's first block falls in cycle -1, and cycle 0 is idle.
+  task automatic held_case(int wanted, int behind_offset, int opened_offset);
+    int long_pass;
+    int opened;
+    int waiting;
+    int behind;
+    longint start_cycle;
+    for (int port = 0; port < 2; port++)
+      position[port] = segment_start(port, wanted);
+    clk_align();
+    start_segment(0, wanted);
+    start_segment(1, wanted);
+    wait_cycles(30);
+
+    // the stimulus took its intended shape
+    long_pass = segment_pass(wanted, 1);
+    opened = segment_pass(wanted, 1, 1);
+    waiting = segment_pass(wanted, 0);
+    behind = segment_pass(wanted, 0, 1);
+    start_cycle = pass_taken[long_pass] + 1;
+    $display("tiles %h and %h: rast0 took its blocks in cycles %0d and %0d, rast1 opened %h in cycle %0d",
+             passes[waiting][14:0], passes[behind][14:0], pass_taken[waiting] - start_cycle,
+             pass_taken[behind] - start_cycle, passes[opened][14:0], pass_taken[opened] - start_cycle);
+    if (pass_taken[waiting] != start_cycle + 5 || pass_taken[behind] != start_cycle + behind_offset
+        || pass_taken[opened] != start_cycle + opened_offset)
+      fail($sformatf("segment %0d: first blocks taken in cycles %0d, %0d and %0d, expected 5, %0d and %0d", wanted,
+                     pass_taken[waiting] - start_cycle, pass_taken[behind] - start_cycle,
+                     pass_taken[opened] - start_cycle, behind_offset, opened_offset));
+
+    wait_drained();
+    $display("tile %h: rast1's pass sent its tile-done in cycle %0d, rast0's in cycle %0d", passes[behind][14:0],
+             pass_done_cycle[opened] - start_cycle, pass_done_cycle[behind] - start_cycle);
+  endtask
+
+  task automatic test_held(int first, int last);
+    start(1'b1);
+    traffic_go = 1'b1;
+
+    // held tile end: a lone tile end behind the waiting one, opened on rast1 three cycles later
+    if (first <= 1 && last >= 1)
+      held_case(1, 6, 8);
+
+    // held first block: both ports open the tile in one cycle, rast0's block behind the waiting one
+    if (first <= 2 && last >= 2)
+      held_case(2, 7, 7);
+
+    check_credits_home();
+    check_counters(0, tiles_done, tiles_done);
+  endtask
+
   // MAIN
   initial begin
     string folder = "tests/cases";
+    string vectors;
     real   period;
     int    seed;
     $timeformat(-9, 1, " ns", 0);
     if ($value$plusargs("test=%s", test))
       ;
+    vectors = test == "held_end" || test == "held_start" ? "held" : test;
     ring_trace = $test$plusargs("ring_trace");
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
@@ -1649,6 +1767,7 @@ module hsr_tb;
       gap_left[port] = 0;
       accepted[port] = 0;
       stream_done[port] = 1'b0;
+      behind_head[port] = -1;
       credits[port] = 0;
       kill_pending[port] = 0;
       injected[port] = 0;
@@ -1693,10 +1812,10 @@ module hsr_tb;
     for (int number = 0; number < PASS_WORDS; number++)
       passes[number] = '1;
 
-    $readmemh({folder, "/", test, ".stream0.hex"}, stream0);
-    $readmemh({folder, "/", test, ".stream1.hex"}, stream1);
-    $readmemh({folder, "/", test, ".expect.hex"}, expected);
-    $readmemh({folder, "/", test, ".passes.hex"}, passes);
+    $readmemh({folder, "/", vectors, ".stream0.hex"}, stream0);
+    $readmemh({folder, "/", vectors, ".stream1.hex"}, stream1);
+    $readmemh({folder, "/", vectors, ".expect.hex"}, expected);
+    $readmemh({folder, "/", vectors, ".passes.hex"}, passes);
     for (int port = 0; port < 2; port++) begin
       stream_length[port] = 0;
       while (!at_end(port, stream_length[port]))
@@ -1718,6 +1837,7 @@ module hsr_tb;
       pass_clean_end[number] = 1'b0;
       pass_after[number] = -1;
       pass_taken[number] = -1;
+      pass_head[number] = -1;
       pass_first_request[number] = -1;
       pass_done_cycle[number] = -1;
       pass_out_of_turn[number] = 1'b0;
@@ -1777,6 +1897,11 @@ module hsr_tb;
       "port_order": begin
         watchdog_cycles = 10000;
         test_port_order();
+      end
+      "held", "held_end", "held_start": begin
+        watchdog_cycles = 8000;
+        progress_limit = 1000;
+        test_held(test == "held_start" ? 2 : 1, test == "held_end" ? 1 : 2);
       end
       "ring": begin
         latency_min = 1;
