@@ -256,9 +256,9 @@ Tile map
 
 The distributor keeps one entry per partition (open, ended, port, tile). The first block of a new tile takes a free
 enabled partition, and successive new tiles alternate between the rows. A tile's entry is marked ended by its tile-end
-block and stays until the partition's ``tile_done`` pulse frees it. A block whose tile matches an ended entry, or an
-entry that the other port opened, stalls its port until that pulse, so a returning tile address always starts a new
-pass in a free partition. The rasterizer rule that keeps the other-port stall free of deadlock is given with the
+block and stays until the partition's ``tile_done`` has pulsed and the tile's tile-done request has been transferred
+on its shade port. A block whose tile matches an ended entry, or an entry that the other port opened, stalls its port
+until then, so a returning tile address always starts a new pass in a free partition. The rasterizer rule that keeps the other-port stall free of deadlock is given with the
 protocol models below. The distributor holds 8 credits per partition for its block FIFO and sends a block only with
 a credit.
 
@@ -765,9 +765,11 @@ interface note. The testbench drives ``hsr_top``, tests each partition where it 
 ``tests/cases``, which ``model/gen_vectors.py`` writes. Every run checks every request against the model, the credits on
 both kill ports and the counters at the end. It also checks that the passes of one tile address send their requests one
 pass after another, in the order in which their ports took their first blocks, with ``rast0``'s pass first when both
-ports took them in the same cycle. The bench has eleven runs. The nine that both levels run take 22 to 24 s of
-simulation together in Verilator (``signoff run signoff/hsr_top.toml --only bench``, and the same on ``hsr_part``), and
-``test=pass_order`` and ``test=port_order``, which run on ``hsr_top`` alone, add about a second.
+ports took them in the same cycle. A first block that stood behind another block of its port may go after the other
+port's pass, and the bench reads that from ``rastN_ready``, which is low exactly while a block stands behind the
+port's head. The bench has twelve runs. The nine that both levels run take 22 to 24 s of simulation together in
+Verilator (``signoff run signoff/hsr_top.toml --only bench``, and the same on ``hsr_part``), and ``test=pass_order``,
+``test=port_order`` and ``test=held``, which run on ``hsr_top`` alone, add a few seconds.
 
 ======================  ===========================================================================  ==================
 run                     stimulus                                                                     covers
@@ -817,12 +819,17 @@ run                     stimulus                                                
                         sent its tile-done before the third pass of ``rast0`` sends a request.       ports, the skid
                         ``rast0`` then holds a returning tile address in its head register and       registers of both
                         takes the first block of a new tile into its skid register, and ``rast1``    ports, the tie
-                        takes that tile five cycles later and then in the same cycle. Both ports     between the ports
-                        take the first block of a new tile, and of a returning one whose earlier
-                        pass still drains, in the same cycle. ``rast0``'s pass must go first in
-                        each of these cases. Last, the roles of the ports are swapped (``rast1``
-                        waits behind ``shd1`` held low, and ``rast0`` takes the new tile five
-                        cycles after it), and ``rast1``'s pass must go first.
+                        takes that tile five cycles later and then in the same cycle, where either   between the ports
+                        pass may go first. Both ports take the first block of a new tile, and of a
+                        returning one whose earlier pass still drains, in the same cycle, and
+                        ``rast0``'s pass must go first. Last, the roles of the ports are swapped
+                        (``rast1`` waits behind ``shd1`` held low, and ``rast0`` takes the new tile
+                        five cycles after it).
+``test=held``           ``rast1`` has an 80-block tile open, and ``rast0`` sends a lone tile-end     blocks held
+                        block of it, which waits, and behind it a lone tile-end block of a second    behind a waiting
+                        tile that ``rast1`` then opens, and in a second case the first block of a    block, no hang
+                        new tile that both ports take in one cycle. Every pass must complete, and
+                        a run with no transfer on any port for 1,000 cycles fails.
 ======================  ===========================================================================  ==================
 
 Sign-off's coverage and mutant checks give these results over all nine runs, on each level
