@@ -52,25 +52,29 @@ check-clocks: check-clocks-part check-clocks-top
 
 check-clocks-part:
 	mkdir -p $(CHECK_OUT)
+	status=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  $(spef_corner) FLOW_HOME=$(CHECK_FLOW_HOME) CLOCK_ODB=$(CHECK_PART_ODB) CLOCK_SDC=flow/hsr_part/hsr_part.sdc \
 	  CLOCK_CORNER=$$corner CLOCK_SPEF=$(call check_spef,hsr_part,$$corner) \
 	  CLOCK_REPORT=$(CHECK_OUT)/clock_hsr_part_$$corner.rpt \
 	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/clock_report.tcl > $(CHECK_OUT)/clock_hsr_part_$$corner.log 2>&1 || \
-	  { tail -3 $(CHECK_OUT)/clock_hsr_part_$$corner.log; exit 1; }; \
+	  { tail -3 $(CHECK_OUT)/clock_hsr_part_$$corner.log; status=1; }; \
 	  grep -v '^end' $(CHECK_OUT)/clock_hsr_part_$$corner.rpt; \
-	done
+	done; \
+	exit $$status
 
 check-clocks-top: check-clocks-part
+	status=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  $(spef_corner) FLOW_HOME=$(CHECK_FLOW_HOME) CLOCK_ODB=$(CHECK_TOP_ODB) CLOCK_SDC=flow/hsr_top/hsr_top.sdc \
 	  CLOCK_CORNER=$$corner CLOCK_SPEF=$(call check_spef,hsr_top,$$corner) \
 	  CLOCK_PART_LIB=$(CHECK_PART_VIEWS)/hsr_part_$$corner.lib \
 	  CLOCK_PART_REPORT=$(CHECK_OUT)/clock_hsr_part_$$corner.rpt CLOCK_REPORT=$(CHECK_OUT)/clock_hsr_top_$$corner.rpt \
 	  timeout $(CHECK_TIMEOUT) openroad -no_splash -exit scripts/clock_report.tcl > $(CHECK_OUT)/clock_hsr_top_$$corner.log 2>&1 || \
-	  { tail -3 $(CHECK_OUT)/clock_hsr_top_$$corner.log; exit 1; }; \
+	  { tail -3 $(CHECK_OUT)/clock_hsr_top_$$corner.log; status=1; }; \
 	  grep -v '^end' $(CHECK_OUT)/clock_hsr_top_$$corner.rpt; \
-	done
+	done; \
+	exit $$status
 
 # TOP IR
 # Sign-off's ir check ties each partition's current to the middle of its supply pins (signoff/pending), so the

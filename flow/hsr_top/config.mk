@@ -128,3 +128,7 @@ export HSR_ECO_CLOCK_TRIM   = clk ring_clk
 export HSR_ECO_CLOCK_MODE   = behind
 export HSR_ECO_CLOCK_OFFSET = clk 236 ring_clk 64
 export HSR_ECO_CLOCK_SLEW   = 70
+# Leaves of the top's own flops still more than 20 ps ahead of the target after the trim get delay stages
+# (clock_leaf_delay.tcl): in release-2 a few small leaves stayed up to 55 ps early and set the skew across the levels.
+export HSR_ECO_CLOCK_TCL    = $(BLOCK_DIR)/clock_leaf_delay.tcl
+export HSR_ECO_LEAF_EARLY   = 20

@@ -119,7 +119,15 @@ if {$mode eq "flow"} {
 port_budget $core $test_ps [get_ports {scan_en test_mode}] {}
 
 # Scan chains on clk
-port_budget $core $control_ps [chain_ports scan_in* 0] [chain_ports scan_out* 0]
+# The flow gives the chain inputs 30 ps less than sign-off does. They run from the port across the die to a
+# partition's first chain register, and flat timing read them worse than the top's timing on the partition's views,
+# with the views met and the flat path at -5.4 ps in functional mode at SS (release-2).
+set chain_ps $control_ps
+if {$mode eq "flow"} {
+  set chain_ps [expr {$control_ps + 30}]
+}
+port_budget $core $chain_ps [chain_ports scan_in* 0] {}
+port_budget $core $control_ps {} [chain_ports scan_out* 0]
 
 # RING_CLK PORTS
 set ring [at_mean_arrival ring_clk]
