@@ -5,11 +5,10 @@ Eastonite-HSR is delivered as one hard block, ``hsr_top``, of 350.838 x 336.42 u
 contains six placements of the partition ``hsr_part`` and the spine logic, routes signals on M2 to M7 and carries
 its own power mesh on M8 and M9. Rasterizer ports, the ring, the clocks, the resets and scan are on the west edge,
 and the shade-request and kill-mask ports on the east edge. The port formats, handshakes and registers are given in
-the interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). The partition is
-signed off on the RTL before the tile-map repair (part-signoff-10, part-signoff-11, release-1). In release-2, on the
-repaired RTL, the partition fails sign-off on the slew of one select net and the top on the levels check that
-follows from it, with the throughput goal open, so no release has been made and the views below are not a release.
-The misses that the chip must know of are listed at the end.
+the interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). In release-3 the
+partition is signed off (SIGNOFF PASS) and the top is open only on sign-off's IR figure, a tool limit with an own
+solution standing in, and on the throughput goal. The top ran one of its three ECO rounds, so release-3 is a build to
+integrate against and not yet a release. The misses that the chip must know of are listed at the end.
 
 Hand-off views
 --------------
@@ -112,10 +111,10 @@ Power
 takes feed points on its straps under each bump at a pitch of about 45 um or less. The static IR-drop limit of 3% per
 rail applies inside the unit, shared as 1.0% in the partitions and 2.0% in the top, measured from the bump feed
 points. Each macro is counted at 3 mW, about 198 mW for the 66 macros. The drop of the package and the chip grid
-above the bumps is not included. The routed partition's own drop is 0.77% on VDD and 0.73% on VSS (release-2). The
-top's is 1.12% on VDD and 0.91% on VSS at sign-off with the bumps alternating within 30 um of every spine point, and
-1.62% and 1.65% by the own solution with each partition's current spread over its pins, 2.39% and 2.38% with a
-partition's (release-2, ``make check-targets``).
+above the bumps is not included. The routed partition's own drop is 0.77% on VDD and 0.73% on VSS (release-3). The
+top's is 1.69% on VDD and 1.66% on VSS by the own solution with each partition's current spread over its pins, and
+2.46% and 2.39% with a partition's (release-3, ``make check-ir-top`` and ``make check-targets``). Sign-off's own
+solver ties each partition's current to the middle of its pin shapes and reads 8.16% and 11.05%.
 
 What the chip must hold
 -----------------------
@@ -165,10 +164,11 @@ Each miss stands in ``signoff/pending`` with its cause. Those that reach the chi
 
 * Throughput: 1.896 blocks per cycle at six partitions against 1.95 (seeds 1 to 8, 1.857 to 1.951). Seven
   partitions are needed for the goal.
-* Clock spread: the partition's sinks span 42.8 ps at SS against 35 ps (release-2). The six partition pins lie
-  within 2.3 ps of each other at SS, and skew across the levels is 109.5 ps against 100 ps, set by the top's earliest
-  flops (release-1: 86.3 ps).
-* Slew: one select net in the partition's ``u_input`` reaches 382 ps at its far loads against 320 ps (release-2).
-* Chain inputs: flat timing reads -5.4 ps of setup in ``func`` at SS from ``scan_in[10]`` to the first chain register
-  of partition 4, against the ports' 450 ps budget (release-2).
+* Clock spread: the partition's sinks span 37.4 ps at SS against 35 ps (release-3). The six partition pins lie
+  within 2.8 ps of each other at SS, and skew across the levels is 88.8 ps against 100 ps.
+* Partition latency: 234.8 ps at SS from the clock pin to the mean flop, against the published 225.0 ps and its
+  10 ps (release-3). With the late derate, positions 2 and 3 read 0.3 and 0.4 ps outside that tolerance.
+* Top IR: sign-off's own figure for the top, 8.16% on VDD and 11.05% on VSS, is that of each partition's current at
+  the middle of its pin shapes. With the current spread over the pins the top drops 1.69% and 1.66% (release-3),
+  and each rail 2.46% and 2.39% with the partition's own drop.
 * The register files have a typical-only Liberty, so every figure that includes them is an estimate.

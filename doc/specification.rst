@@ -832,7 +832,8 @@ run                     stimulus                                                
                         a run with no transfer on any port for 1,000 cycles fails.
 ======================  ===========================================================================  ==================
 
-Sign-off's coverage and mutant checks give these results over all nine runs, on each level
+Sign-off's coverage and mutant checks give these results in release-3, over the twelve runs of the top and the nine
+of the partition
 (``signoff run signoff/hsr_top.toml --only coverage`` and ``--only mutants``, and the same on ``hsr_part``). The
 partition is tested where it stands, so its mutants are drawn from its own modules and caught by the same runs.
 
@@ -842,7 +843,7 @@ check                                         hsr_top     hsr_part    required
 line coverage                                 99.7%       100%        90%
 branch coverage                               99.6%       100%        90%
 mutants caught, drawn over all modules        29 of 30    28 of 30    26 of 30
-mutants caught, drawn in control logic        18 of 20    18 of 20    14 of 20
+mutants caught, drawn in control logic        19 of 20    18 of 20    14 of 20
 ============================================  ==========  ==========  ==========
 
 The lines left uncovered on the top are the saturation of ``KILL_ERRORS``, which needs 65,536 protocol errors. No

@@ -139,3 +139,6 @@ release-2a,hsr_part,sign-off,14.7,,9.1,0,0,5183,28153,"release-2 on the repaired
 release-2b,hsr_top,sign-off,27.6,,8.8,0,0,4798,21359,"release-2 top after three ECO rounds on that partition's final views: SIGNOFF FAIL on levels alone (the partition has no passing run), goals open; IR 1.12% passes, so the tool row went (runs/release-2.rst)"
 release-2c,flat,own scripts,-5.4,-5.5,4.8,,,,,"release-2 own scripts: flat SS func setup -5.4 ps on scan_in[10] into gen_part[4]; skew 109.5 ps FAIL; insertion 477.9 ps; partition spread 42.8 ps; hold buffers top 4.73%; IR per rail 2.39/2.38%; RTL xprop cannot be elaborated by Icarus (runs/release-2.rst)"
 release-2d,hsr_part,sign-off,-93.3,,10.0,0,0,5184,28153,"release-2 trial round part-eco-fanout (set_max_fanout 90 on the routed partition, 11 buffers): 455 slew pins up to 515 ps and setup -93.3 ps, so the round was taken out again (runs/release-2.rst)"
+release-3a,hsr_part,sign-off,14.4,,8.3,0,0,5275,28153,"release-3 on the held-block repair (c83270c) with the flow's slew and fanout limits from placement (65550e9), partition after part-eco-fix: SIGNOFF PASS; worst slew 244 ps; IR 0.77/0.73%; clock slew 47.6 ps (runs/release-3.rst)"
+release-3b,hsr_top,sign-off,22.5,,3.0,0,0,4877,21307,"release-3 top after its first ECO round alone (five route tries, four stopped on DRT-1231): SIGNOFF FAIL on ir alone, then SIGNOFF OPEN with the ir 'tool:' row back in pending (8.16/11.05%), goals open (runs/release-3.rst)"
+release-3c,flat,own scripts,17.0,0.0,3.0,,,,,"release-3 own scripts: flat met at SS and FF in both modes; skew 88.8 ps PASS; insertion 487.2 ps; partition spread 37.4 ps; positions 2 and 3 latency 0.3/0.4 ps outside the published figure; top IR 1.69/1.66%; per rail 2.46/2.39%; check-bad-scripts pass (runs/release-3.rst)"
