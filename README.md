@@ -15,11 +15,12 @@ routing between the rows.
 **Status: release 3, built by `make signoff`'s steps on a clean clone of main (RTL of `c83270c`, flow of `49116a0`):
 `hsr_part` gives SIGNOFF PASS (setup +14.4 ps, hold +8.3 ps, worst slew 244 ps, IR 0.77% and 0.73%), and `hsr_top`
 gives SIGNOFF OPEN, with sign-off's IR figure of the top as a 'tool:' row and the throughput goal open (setup
-+22.5 ps, hold +3.0 ps, DRC and LVS clean, levels passed). The top ran only the first of its three ECO rounds, because
++22.5 ps, hold +3.0 ps, DRC and LVS clean, levels passed); its first run read SIGNOFF FAIL on that IR figure alone,
+before the row went back into `signoff/pending`. The top ran only the first of its three ECO rounds, because
 that round's route stopped four times on DRT-1231 and the other two could not end within the session. Skew across the
 levels is 88.8 ps against 100 ps, and flat timing is met at both corners in both modes. The own scripts pass but the
 position table, which reads the partition's sink spread (37.4 ps against 35 ps) and, at two positions, a latency
-0.3 ps outside the published 225.0 ps and its 10 ps.** The record is `runs/release-3.rst`, and every open item stands
+0.3 and 0.4 ps outside the published 225.0 ps and its 10 ps.** The record is `runs/release-3.rst`, and every open item stands
 in `signoff/pending` or the table below with its figure.
 
 The RTL and its testbench pass, with mutants, coverage and the eight-cycle kill-mask check at both levels. The
