@@ -99,7 +99,13 @@ passing run, were counted with no current. The IR row went back to ``signoff/pen
 sign-off ran again with it.
 
 With the row in place, sign-off ran again on the same database (``-j 6``, ``--out build/signoff/hsr_top.open``, not
-recorded) and read ``OPEN  ir`` with the same figures. The own solution of the top (``make check-ir-top``), with each
+recorded) and read ``OPEN  ir`` with the same figures:
+
+.. code-block:: text
+
+   SIGNOFF OPEN hsr_top (not signed off): 28 passed; open: ir, goals; not applicable: frozen, antenna, rebuilt, faults
+
+The own solution of the top (``make check-ir-top``), with each
 partition's current spread over its pins, reads 1.69% on VDD and 1.66% on VSS.
 
 Own scripts
