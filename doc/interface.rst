@@ -264,7 +264,7 @@ The rasterizer must keep these rules on each port:
   port's pass, and a port with a second open tile would hold that tile's tile-end block behind the waiting block, so
   two ports doing this to each other would both wait for good. A tile whose first blocks both ports take in one cycle
   is open on neither port before that cycle, so either port may start it, and port 0's pass goes first unless port 0's
-  first block is held behind another waiting block of its port.
+  first block is held behind another waiting block of its port, when either may go first.
 
 The unit sustains two blocks per cycle (one on each port) when each port alternates block by block between two open
 tiles, so that no partition is offered more than half a block per cycle. This holds with ``PARTITIONS`` at 8, the shade
@@ -536,8 +536,8 @@ Requests that meet on one address or resource
      - The block waits at its port until that pass's tile-done request has left on its shade port.
    * - Blocks of one tile address waiting on both ports
      - The one taken into its port first goes first (port 0 first if both were taken in the same cycle). A block held
-       behind another waiting block of its port does not hold back the other port's block of its tile, which goes
-       first.
+       behind another waiting block of its port does not hold back the other port's block of its tile, so either may
+       go first.
    * - New tiles on both ports in one cycle with one partition free
      - One port gets it and the other waits. Which port is free.
    * - A ring reset during the settings reload after ``rst_n``

@@ -287,6 +287,8 @@ and the model and the testbench accept either outcome:
   that no request of a new pass of a tile address leaves before the earlier pass's tile-done request.
 * Which partition serves a tile, and so which shade port carries it, among the enabled partitions.
 * Which port gets the last free partition when new tiles arrive on both ports in one cycle.
+* Which of two passes of one tile address goes first when the block taken first stood behind another waiting block of
+  its port.
 * The order in which the shader returns kill masks. Commits follow allocation order, so the result does not depend
   on it except in the tie above.
 

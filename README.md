@@ -176,8 +176,6 @@ Open (each with its figure in `signoff/pending` or the table above):
 - The partition's latency moved to 234.8 ps at SS with the new placement, and the position table reads positions 2
   and 3 0.3 and 0.4 ps beyond the published 225.0 ps and its 10 ps, with the late derate. The next build publishes the
   new figure and places the top's flops behind it.
-- The bench accepts either order where a first block stood behind another waiting block of its port, although the
-  design always lets the other port go first there.
 
 The rounds that release 2 tried on the routed partition, against an SDC with a slew limit on every pin and with a
 fanout limit of 90, were `make signoff` steps at commits 56e80d5^ and d8b2bde; release 3 needs neither, since the
