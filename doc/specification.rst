@@ -485,8 +485,8 @@ against 60 ps without this step (part-rebuild-1) and 50.4 ps with it (part-signo
 
 The longest path from the clock port to a partition pin is about 310 um of wire on the 350.8 um die (175 um of trunk
 to the spine's centre, 114 um to an outer column, 20 um of branch). The top's tree stage put the partition pins at
-224.2 to 228.0 ps at SS (top-grt-7), so with the published 225 ps inside the partition the insertion is about 455 ps,
-and about 480 ps with the 5% late derate, under the 600 ps limit.
+224.2 to 228.0 ps at SS (top-grt-7), so with the published 234.8 ps inside the partition the insertion is about
+460 ps, and about 485 ps with the 5% late derate, under the 600 ps limit.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree, about 20 ps ahead of the flops. The early
 edge eases the 50 ps hold at every SRAM input and gives the read path the same time back. SRAM input hold is fixed once
@@ -499,7 +499,7 @@ partition pins and up to 300 ps inside, each side of a path across the levels ha
 =============================================================  ====================================
 budget                                                         value
 =============================================================  ====================================
-published partition latency, pin to sinks (routed, mean)       225 ps SS, 137 ps FF, within 10 ps
+published partition latency, pin to sinks (routed, mean)       234.8 ps SS, 141.9 ps FF, within 10 ps
                                                                (at most 300 ps at SS)
 sink spread inside a partition, flops and SRAM clock pins      at most 35 ps, with the SRAM offset
 spread of arrival at the six partition clock pins              at most 5 ps
@@ -510,9 +510,9 @@ insertion to any flop or SRAM clock pin                        at most 600 ps, p
 =============================================================  ====================================
 
 The published latency is the routed partition's mean from its clock pin to its flops, read by
-``scripts/clock_report.tcl`` on sign-off's extraction of the signed-off database (part-signoff-9, part-eco-4): 225.0 ps
-at SS and 136.7 ps at FF over 7,013 flops, with the 22 SRAM clock pins 21.7 ps ahead at SS. The first arrangement's
-tree, with one region per channel and entry buffers at the channel mouths, gave 348.0 ps, because its balance delayed
+``scripts/clock_report.tcl`` on sign-off's extraction of the signed-off database (release-3, ``make check-clocks``):
+234.8 ps at SS and 141.9 ps at FF over 7,013 flops, with the 22 SRAM clock pins 19.6 ps ahead at SS. The first
+arrangement's tree, with one region per channel and entry buffers at the channel mouths, gave 348.0 ps, because its balance delayed
 the band's registers to meet the channel paths two trees deep (part-route-05). The one-region tree of the ``u``
 floorplan needs no such delay: its balance target was 289.1 ps at the tree stage, counted from the clock source
 (part-grt-13), and the tall ``sides`` outline's 323.0 ps (part-grt-12).

@@ -128,9 +128,9 @@ check-flat:
 # One table of the six positions from the flat and clock reports above. The published latency at SS and FF and
 # its tolerance are the specification's, and the offset is the top's flops behind the partition pins, as the
 # top's ECO trims them (HSR_ECO_CLOCK_OFFSET).
-CHECK_PUBLISHED ?= 225.0 136.7
+CHECK_PUBLISHED ?= 234.8 141.9
 CHECK_TOLERANCE ?= 10
-CHECK_OFFSET    ?= 236
+CHECK_OFFSET    ?= 246.5
 CHECK_RUN       ?= $(notdir $(realpath $(CHECK_SIGNOFF)/hsr_top))
 check-positions:
 	$(CHECK_PYTHON) scripts/position_table.py --checks $(CHECK_OUT) \

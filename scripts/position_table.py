@@ -263,7 +263,7 @@ def main():
         f"from the clock pin to the mean sink, with a tolerance of {args.tolerance:.0f} ps, nominal; with the late "
         f"derate that flat timing applies it reads {target['slow']:.1f} ps and {target['fast']:.1f} ps. The routed partition "
         f"alone gives {routed['slow']['mean']:.1f} ps at SS and {routed['fast']['mean']:.1f} ps at FF. The top "
-        f"places its own flops {args.offset:.0f} ps behind the partition pins, and its flops' mean arrival at SS is "
+        f"places its own flops {args.offset:.1f} ps behind the partition pins, and its flops' mean arrival at SS is "
         f"{top['late_mean']:.1f} ps, so the pins' balance target is {top['late_mean'] - args.offset:.1f} ps. "
         "Latency is the mean sink arrival inside the copy less its pin's, spread runs over its flops and register "
         "files, and insertion is its latest sink. Spread and the pins' spread are judged nominal, the derated "

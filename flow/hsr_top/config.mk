@@ -122,11 +122,11 @@ export HSR_ECO_SETUP_CASE = scan_en 0 test_mode 0
 export HSR_ECO_SETUP_MARGIN = 20
 # The ECO sizes the routed trees again on the extraction (flow/common/clock_trim.tcl): the partition pins aim
 # their mean arrival, and the top's own flops that arrival plus the partition's latency from its pin to its sinks,
-# in late arrival at SS: the published 225 ps (clk) and the ring clock's 61 ps (part-signoff-7), each with the 5%
-# late derate that the arrivals carry.
+# in late arrival at SS: the published 234.8 ps (clk) and the ring clock's 60.3 ps (release-3's partition), each
+# with the 5% late derate that the arrivals carry.
 export HSR_ECO_CLOCK_TRIM   = clk ring_clk
 export HSR_ECO_CLOCK_MODE   = behind
-export HSR_ECO_CLOCK_OFFSET = clk 236 ring_clk 64
+export HSR_ECO_CLOCK_OFFSET = clk 246.5 ring_clk 63.3
 export HSR_ECO_CLOCK_SLEW   = 70
 # Leaves of the top's own flops still more than 20 ps ahead of the target after the trim get delay stages
 # (clock_leaf_delay.tcl): in release-2 a few small leaves stayed up to 55 ps early and set the skew across the levels.
