@@ -142,3 +142,4 @@ release-2d,hsr_part,sign-off,-93.3,,10.0,0,0,5184,28153,"release-2 trial round p
 release-3a,hsr_part,sign-off,14.4,,8.3,0,0,5275,28153,"release-3 on the held-block repair (c83270c) with the flow's slew and fanout limits from placement (65550e9), partition after part-eco-fix: SIGNOFF PASS; worst slew 244 ps; IR 0.77/0.73%; clock slew 47.6 ps (runs/release-3.rst)"
 release-3b,hsr_top,sign-off,22.5,,3.0,0,0,4877,21307,"release-3 top after its first ECO round alone (five route tries, four stopped on DRT-1231): SIGNOFF FAIL on ir alone, then SIGNOFF OPEN with the ir 'tool:' row back in pending (8.16/11.05%), goals open (runs/release-3.rst)"
 release-3c,flat,own scripts,17.0,0.0,3.0,,,,,"release-3 own scripts: flat met at SS and FF in both modes; skew 88.8 ps PASS; insertion 487.2 ps; partition spread 37.4 ps; positions 2 and 3 latency 0.3/0.4 ps outside the published figure; top IR 1.69/1.66%; per rail 2.46/2.39%; check-bad-scripts pass (runs/release-3.rst)"
+part-clock-3,hsr_part,clock report,,,,,,,,"release-3 partition, sink by sink on sign-off's SS extraction: the late end of the 37.4 ps spread is 28 head_entry flops behind clock_gate_clone_20 (31.9 ps without them); sizing the gate to ICGx3 and its first buffer to BUFx12f in OpenSTA read 33.4 ps, not placed or routed (runs/part-clock-3.rst)"
