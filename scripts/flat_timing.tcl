@@ -107,7 +107,12 @@ proc emit {line} {
 }
 emit "flat_timing corner $corner mode $mode partitions [dict size $positions] parasitics [expr {$with_parasitics ? "spef" : "none"}]"
 
-# The worst path of each path group comes back, so the least slack among them is taken.
+# The worst path of each path group comes back, so the least slack among them is taken. Figures are rounded down
+# to 0.1 ps, because rounded to the nearest a slack just under zero read -0.0 and passed.
+proc round_down {value} {
+  return [format %.1f [expr {floor($value * 10.0) / 10.0}]]
+}
+
 proc slack {kind args} {
   set paths [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args]
   if {![llength $paths]} {
@@ -117,11 +122,11 @@ proc slack {kind args} {
   foreach path $paths {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
-  return [format %.1f $worst]
+  return [round_down $worst]
 }
 
 proc total_negative {kind} {
-  return [format %.1f [sta::total_negative_slack -$kind]]
+  return [round_down [sta::total_negative_slack -$kind]]
 }
 
 # WHOLE DESIGN
