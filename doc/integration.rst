@@ -5,10 +5,11 @@ Eastonite-HSR is delivered as one hard block, ``hsr_top``, of 350.838 x 336.42 u
 contains six placements of the partition ``hsr_part`` and the spine logic, routes signals on M2 to M7 and carries
 its own power mesh on M8 and M9. Rasterizer ports, the ring, the clocks, the resets and scan are on the west edge,
 and the shade-request and kill-mask ports on the east edge. The port formats, handshakes and registers are given in
-the interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). In release-3 the
-partition is signed off (SIGNOFF PASS) and the top is open only on sign-off's IR figure, a tool limit with an own
-solution standing in, and on the throughput goal. The top ran one of its three ECO rounds, so release-3 is a build to
-integrate against and not yet a release. The misses that the chip must know of are listed at the end.
+the interface note (:doc:`interface`), and the design in the specification (:doc:`specification`). In release-4 the
+partition is signed off (SIGNOFF PASS) and the top, after all three of its ECO rounds, is open only on sign-off's IR
+figure, a tool limit with an own solution standing in, and on the throughput goal. Flat timing misses setup by under
+0.05 ps on one chain input, so release-4 is a build to integrate against and not yet a release. The misses that the
+chip must know of are listed at the end.
 
 Hand-off views
 --------------
@@ -49,8 +50,8 @@ Clocks and resets
 port             clock                rule at the boundary
 ===============  ===================  ======================================================================
 ``clk``                               1.0 GHz in ``func``, 100 MHz in ``shift``, entering at the spine's
-                                      centre line, with an insertion of at most 600 ps (471.3 ps at SS and
-                                      305.1 ps at FF, flat-6) to any flop or SRAM clock pin
+                                      centre line, with an insertion of at most 600 ps (491.1 ps at SS and
+                                      316.4 ps at FF, release-4) to any flop or SRAM clock pin
 ``ring_clk``                          100 MHz in both modes, no fixed phase to ``clk``
 ``rst_n``        ``clk``              synchronous, active low, at least 16 ``clk`` cycles low
 ``ring_rst_n``   ``ring_clk``         synchronous, active low
@@ -62,25 +63,25 @@ reset alone leaves traffic running. The chip's tree must balance its sinks near 
 which is reported with the views. Paths between ``clk`` and ``ring_clk`` inside the unit are constrained as
 asynchronous crossings with a maximum delay and need nothing from the chip.
 
-The partition's latency from its clock pin is published in the specification's clock budget table: 225.0 ps at SS
-and 136.7 ps at FF on the mean, nominal, routed (part-clock-1). With the 5% late derate that is 236.2 ps at SS, and
-the six positions read 230.9 to 235.5 ps in flat timing (flat-6). The top places the partition pins 211.0 to 219.0 ps
-after ``clk`` at SS and its own flops 409.8 to 442.2 ps after it (431.3 ps on the mean), nominal (clock-6), so the
-chip sees the unit's sinks about 435 to 440 ps after ``clk`` on the mean at SS and should balance its own sinks near
-the unit to that. Skew across the partitions and the top is 99.6 ps at SS with the derates on the unshared tree,
-against 100 ps, and 68.8 ps at FF.
+The partition's latency from its clock pin is published in the specification's clock budget table: 234.8 ps at SS
+and 141.9 ps at FF on the mean, nominal, routed (release-3's partition). With the 5% late derate that is 246.5 ps at
+SS, and the six positions read 242.6 to 245.4 ps in flat timing (release-4). The top places the partition pins 230.5
+to 233.0 ps after ``clk`` at SS with the late derate, and its own flops 436.4 to 459.5 ps after it (449.8 ps on the
+mean), nominal, so the chip sees the unit's sinks about 450 ps after ``clk`` on the mean at SS and should balance its
+own sinks near the unit to that. Skew across the partitions and the top is 83.1 ps at SS with the derates on the
+unshared tree, against 100 ps, and 66.6 ps at FF.
 
 The per-position report is ``doc/positions.rst``, written by ``scripts/position_table.py`` from the flat timing and
 clock reports (``make -f flow/checks.mk check-positions``): each position's pin arrival, latency, sink spread,
-insertion and boundary hold. Lines of the reports that it reads, from flat-6 and clock-6:
+insertion and boundary hold. Lines of the reports that it reads, from release-4:
 
 .. code-block:: text
 
-   flat SS func   setup_wns 3.8    hold_wns 21.1  insertion 471.3
-   flat FF func   setup_wns 178.2  hold_wns 2.7   insertion 305.1
-   SS  position 0..5 clk pin late 216.3 219.0 211.0 212.2 218.3 218.2
-   SS  skew clk early 355.5 late 468.7 derated 99.6
-   SS  hold position 0..5 part_to_top 67.6 65.8 54.2 66.5 66.7 60.6
+   flat SS func   setup_wns -0.1   hold_wns 23.8
+   flat FF func   setup_wns 175.8  hold_wns 8.3
+   SS  position 0..5 clk pin late 231.6 233.0 231.5 231.2 230.5 230.6
+   SS  skew clk early 389.0 late 487.0 derated 83.1
+   FF  hold position 0..5 part_to_top 27.8 30.2 26.3 23.7 27.5 28.9
 
 Port budgets
 ------------
@@ -112,8 +113,8 @@ takes feed points on its straps under each bump at a pitch of about 45 um or les
 rail applies inside the unit, shared as 1.0% in the partitions and 2.0% in the top, measured from the bump feed
 points. Each macro is counted at 3 mW, about 198 mW for the 66 macros. The drop of the package and the chip grid
 above the bumps is not included. The routed partition's own drop is 0.77% on VDD and 0.73% on VSS (release-3). The
-top's is 1.69% on VDD and 1.66% on VSS by the own solution with each partition's current spread over its pins, and
-2.46% and 2.39% with a partition's (release-3, ``make check-ir-top`` and ``make check-targets``). Sign-off's own
+top's is 1.68% on VDD and 1.66% on VSS by the own solution with each partition's current spread over its pins, and
+2.45% and 2.39% with a partition's (release-4, ``make check-ir-top`` and ``make check-targets``). Sign-off's own
 solver ties each partition's current to the middle of its pin shapes and reads 8.16% and 11.05%.
 
 What the chip must hold
@@ -164,11 +165,11 @@ Each miss stands in ``signoff/pending`` with its cause. Those that reach the chi
 
 * Throughput: 1.896 blocks per cycle at six partitions against 1.95 (seeds 1 to 8, 1.857 to 1.951). Seven
   partitions are needed for the goal.
-* Clock spread: the partition's sinks span 37.4 ps at SS against 35 ps (release-3). The six partition pins lie
-  within 2.8 ps of each other at SS, and skew across the levels is 88.8 ps against 100 ps.
-* Partition latency: 234.8 ps at SS from the clock pin to the mean flop, against the published 225.0 ps and its
-  10 ps (release-3). With the late derate, positions 2 and 3 read 0.3 and 0.4 ps outside that tolerance.
+* Clock spread: the partition's sinks span 37.4 ps at SS against 35 ps (release-3's partition). The six partition
+  pins lie within 2.4 ps of each other at SS, and skew across the levels is 83.1 ps against 100 ps (release-4).
+* Flat setup: at SS in functional mode the chain input ``scan_in[12]`` into ``gen_part[5]`` is under 0.05 ps short
+  in flat timing (-0.1 ps rounded down), where the views read +24.2 ps (release-4).
 * Top IR: sign-off's own figure for the top, 8.16% on VDD and 11.05% on VSS, is that of each partition's current at
-  the middle of its pin shapes. With the current spread over the pins the top drops 1.69% and 1.66% (release-3),
-  and each rail 2.46% and 2.39% with the partition's own drop.
+  the middle of its pin shapes. With the current spread over the pins the top drops 1.68% and 1.66% (release-4),
+  and each rail 2.45% and 2.39% with the partition's own drop.
 * The register files have a typical-only Liberty, so every figure that includes them is an estimate.

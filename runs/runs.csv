@@ -143,3 +143,6 @@ release-3a,hsr_part,sign-off,14.4,,8.3,0,0,5275,28153,"release-3 on the held-blo
 release-3b,hsr_top,sign-off,22.5,,3.0,0,0,4877,21307,"release-3 top after its first ECO round alone (five route tries, four stopped on DRT-1231): SIGNOFF FAIL on ir alone, then SIGNOFF OPEN with the ir 'tool:' row back in pending (8.16/11.05%), goals open (runs/release-3.rst)"
 release-3c,flat,own scripts,17.0,0.0,3.0,,,,,"release-3 own scripts: flat met at SS and FF in both modes; skew 88.8 ps PASS; insertion 487.2 ps; partition spread 37.4 ps; positions 2 and 3 latency 0.3/0.4 ps outside the published figure; top IR 1.69/1.66%; per rail 2.46/2.39%; check-bad-scripts pass (runs/release-3.rst)"
 part-clock-3,hsr_part,clock report,,,,,,,,"release-3 partition, sink by sink on sign-off's SS extraction: the late end of the 37.4 ps spread is 28 head_entry flops behind clock_gate_clone_20 (31.9 ps without them); sizing the gate to ICGx3 and its first buffer to BUFx12f in OpenSTA read 33.4 ps, not placed or routed (runs/part-clock-3.rst)"
+release-4a,hsr_part,sign-off,14.4,,8.3,0,0,5275,28153,"release-4: release-3's partition signed off again at f971f6a: SIGNOFF PASS, same figures (runs/release-4.rst)"
+release-4b,hsr_top,sign-off,24.2,,9.7,0,0,4884,21307,"release-4 top after all three ECO rounds (one DRT-1231 retry in the hold round), flops 246.5 ps behind the partition pins: SIGNOFF OPEN on the ir 'tool:' row (8.16/11.05%, unchanged) and the throughput goal (runs/release-4.rst)"
+release-4c,flat,own scripts,-0.1,-0.1,8.3,,,,,"release-4 own scripts: flat SS func setup under 0.05 ps short on scan_in[12] into gen_part[5] (read -0.0 and passed until flat_timing.tcl rounded down, dd3989e); skew 83.1 ps PASS; insertion 487.0 ps; latency at every position within 246.5 +/- 10 ps; partition spread 37.4 ps; top IR 1.68/1.66%; per rail 2.45/2.39% (runs/release-4.rst)"
