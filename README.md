@@ -120,8 +120,8 @@ is signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP
 | `make signoff` | every level to GDS with the ECO stages (three rounds at the top, two at the partition) and the views, then the sign-off command on both levels and the own scripts; each flow stage, views step and sign-off run is a step of `scripts/stage.sh`, which keeps a step's earlier result when the content of what it reads, its command, the tools and its upstream steps are unchanged, so a build stopped at a session's end goes on from its last finished step |
 | `make check-bad-scripts` | each own script fed a bad input, which it must fail on |
 
-`build/` is made by the flow. `.ci/run` on a clean clone of 28c86d9, with an empty environment and HOME, passed
-(CI PASS) in 13 minutes on 15 cores at the lowest priority, beside the release run's top sign-off. Runs repeat at a fixed thread count: `FLOW_JOBS` (default 8) for the partition's flow, `TOP_JOBS` (14) for the
+`build/` is made by the flow. `.ci/run` on a clean clone of bf13f21, with an empty environment and HOME, passed
+(CI PASS) in 10 minutes on 15 cores. Runs repeat at a fixed thread count: `FLOW_JOBS` (default 8) for the partition's flow, `TOP_JOBS` (14) for the
 top's flow and sign-off in `make signoff`, `PART_SIGNOFF_JOBS` (1) for the partition's sign-off beside the top's
 build, and `JOBS` (`FUNCTION_TOP_JOBS` for the top's in CI) for the function checks.
 
